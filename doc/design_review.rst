@@ -1,0 +1,141 @@
+Pool-HMR design review
+======================
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. Each fault below was shown with a failing
+case, and the specification carries the fix. The last column names the bench
+run (``+test=NAME``) or flow run that covers it. Rows 13 to 16 come from a
+second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Reads still in flight at the end of a line land in the next profile's
+       FIFO. A head with points at 2,046.5, 2,047.0, 2,048.5 and 2,049.0 has
+       two reads in flight when column 2,047 is emitted, so the next line
+       starts with 2,048.5 and loses its first point.
+     - high
+     - The walker stops reading at the end of a line, waits until no read is
+       in flight, then clears the FIFOs and releases the halves.
+     - ``review``
+   * - 2
+     - A reset of ``clk_core`` alone returns the shadow configuration to reset
+       values while the APB registers still hold gain 1.5 and offset 200, so
+       z = 1000 gives 1000 instead of 1700.
+     - high
+     - The APB side sets a copy-needed flag when it sees the core in reset and
+       copies again once the core leaves reset. The walker starts no line
+       before the first copy.
+     - ``review``, ``resets_core``
+   * - 3
+     - One half bit shared by all heads misaligns a head that is enabled later,
+       so every later line mixes conveyor positions.
+     - high
+     - Each head keeps its own write-half and read-half bits, and copies also
+       land while the walker waits for heads.
+     - ``review``, ``disable``
+   * - 4
+     - A copy at a profile boundary changes gain and offset under the last
+       columns still in the pipeline.
+     - medium
+     - The copy lands only when the walker is between lines and the pipeline
+       is empty.
+     - ``review``
+   * - 5
+     - With every head disabled the walker emits lines of no-data columns and
+       advances profile state.
+     - medium
+     - The walker stays idle unless a head is enabled.
+     - ``review``, ``disable``
+   * - 6
+     - z floored before the gain loses the rounding: z0 = 0, z1 = 1,
+       q = 2,048 at unit gain gives 0 instead of 1.
+     - high
+     - z keeps 12 fraction bits into the gain multiply, and the height is
+       rounded once, half up.
+     - ``review``, ``arith``
+   * - 7
+     - With a full window, a new point below every entry is inserted and
+       entry 0 written first, so the buffer holds 4, 6, 5, 7 for a point
+       displaced by exactly W.
+     - medium
+     - With a full window the smaller of entry 0 and the new point is
+       written.
+     - ``review``
+   * - 8
+     - A dropped beat that carries ``tlast`` never closes the profile, so the
+       next profile is appended to it. The same holds for a 257th point with
+       ``tlast``.
+     - medium
+     - ``tlast`` closes the profile whether its point is kept, dropped or
+       absent.
+     - ``review``
+   * - 9
+     - The cell area was understated: scan flops of 63.5 um2 put 31,000 cells
+       near 640,000 um2, so a 300 um west band would be 68 to 87% full.
+     - high
+     - The outline is derived from the synthesized area after scan
+       replacement, with a west band of about 420 um.
+     - first synthesis count and the floorplan check (runs/)
+   * - 10
+     - The stage plan could not meet the 2.08 ns balance: a saturation-only
+       stage arrives near 2.1 ns and a three-bit quotient stage near 6.8 ns.
+     - high
+     - Stages are cut by delay, with saturation folded into the last
+       carry-propagate stage.
+     - stage arrivals from placed timing (runs/)
+   * - 11
+     - Each ingress X bit drives 2W + 1 sinks on a path with 4 ns of slack, so
+       slack-driven cloning alone leaves flops over 24 sinks.
+     - medium
+     - The fanout script also clones any functional flop over 24 sinks,
+       counted through buffers.
+     - fanout script after placement (runs/)
+   * - 12
+     - SRAM inputs fail hold with a balanced clock: ``A_DIN`` needs 1.05 ns at
+       the slow corner against about 0.4 ns of clock-to-output.
+     - medium
+     - SRAM clock pins about 0.6 ns ahead of the registers, remaining hold
+       cells budgeted in the channels.
+     - hold after the clock tree (not run yet)
+   * - 13
+     - A head disabled mid-profile keeps the start of that profile in its
+       half. When it is enabled again, new points below the old ones are
+       dropped and the rest appended, so a line mixes two profiles.
+     - high
+     - A disabled head holds ``tready`` low and clears its ingress, window,
+       halves and pointers. The interface states the profile its source must
+       restart on.
+     - ``disable``
+   * - 14
+     - After a core reset the automatic copy can load a configuration that
+       software has only half written (new gain, old offset).
+     - medium
+     - A dirty flag, set by every configuration write and cleared by
+       ``UPDATE``, holds back the automatic copy.
+     - ``resets_core``
+   * - 15
+     - ``presetn`` falling just before the copy edge lets the shadow registers
+       capture a mixture of old, reset and metastable bits, and the walker may
+       start on it. Counter reads have the same fault with ``rst_core_n``.
+     - medium
+     - After each copy the core waits four cycles and discards the copy if it
+       sees the APB domain in reset. Counter reads carry three wait states and
+       fail if the core reset is seen during them.
+     - ``resets_both``
+   * - 16
+     - A core reset in mid-traffic leaves one head a profile behind the
+       others for good, since beats carry no profile number, and the
+       interrupted line has no ``tlast``.
+     - medium
+     - The interface requires the head sources and the frame assembly to be
+       reset with ``rst_core_n`` and all sources to restart on the same
+       profile. The design is unchanged.
+     - ``resets_core``
