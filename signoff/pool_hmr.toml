@@ -26,3 +26,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/four_state_ready_unreset.patch"
+command = "scripts/four_state.sh"
+says = "FOUR-STATE FAIL"
