@@ -1,0 +1,527 @@
+// Pool-HMR top: four head paths, merge, walker, interpolation, line buffer and stream output in clk_core,
+// register file in pclk
+module pool_hmr #(
+  parameter int SORT_WINDOW_DEPTH = 12
+) (
+  // Each raw reset pin also reaches the other domain through a two-flop synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        pclk,
+  input  logic        presetn,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic [47:0] head0_tdata,
+  input  logic        head0_tvalid,
+  input  logic        head0_tlast,
+  output logic        head0_tready,
+
+  input  logic [47:0] head1_tdata,
+  input  logic        head1_tvalid,
+  input  logic        head1_tlast,
+  output logic        head1_tready,
+
+  input  logic [47:0] head2_tdata,
+  input  logic        head2_tvalid,
+  input  logic        head2_tlast,
+  output logic        head2_tready,
+
+  input  logic [47:0] head3_tdata,
+  input  logic        head3_tvalid,
+  input  logic        head3_tlast,
+  output logic        head3_tready,
+
+  output logic [63:0] line_tdata,
+  output logic        line_tvalid,
+  output logic        line_tlast,
+  input  logic        line_tready,
+
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // resets
+  logic rst_core_sync_n;
+  logic presetn_sync_n;
+
+  reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_sync_n)
+  );
+
+  reset_sync u_apb_reset (
+    .clk       (pclk),
+    .rst_in_n  (presetn),
+    .test_mode (test_mode),
+    .rst_out_n (presetn_sync_n)
+  );
+
+  // configuration and events
+  logic [3:0]   cfg_head_enable;
+  logic [19:0]  cfg_gap_limit;
+  logic [7:0]   cfg_quality_threshold;
+  logic [7:0]   cfg_priority;
+  logic [71:0]  cfg_gain;
+  logic [63:0]  cfg_offset;
+  logic         cfg_loaded;
+  logic         copy_pending;
+  logic         core_idle;
+  logic [3:0]   ev_drop_displaced;
+  logic [3:0]   ev_drop_overflow;
+  logic         ev_line_started;
+  logic         ev_line_sent;
+  logic         ev_nodata_column;
+
+  // head paths
+  logic [3:0]   ingress_valid;
+  logic [44:0]  ingress_beat [4];
+  logic [3:0]   ingress_last;
+  logic [3:0]   ingress_ready;
+  logic [3:0]   window_wr_valid;
+  logic [43:0]  window_wr_point [4];
+  logic [3:0]   window_wr_ready;
+  logic [3:0]   window_close_valid;
+  logic [3:0]   window_close_ready;
+  logic [3:0]   half_ready;
+  logic [3:0]   rd_remaining;
+  logic [3:0]   rd_req;
+  logic [3:0]   release_half;
+  logic [3:0]   rd_valid;
+  logic [175:0] rd_point;
+
+  head_ingress u_ingress0 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .enable    (cfg_head_enable[0]),
+    .s_tdata   (head0_tdata),
+    .s_tvalid  (head0_tvalid),
+    .s_tlast   (head0_tlast),
+    .s_tready  (head0_tready),
+    .out_valid (ingress_valid[0]),
+    .out_beat  (ingress_beat[0]),
+    .out_last  (ingress_last[0]),
+    .out_ready (ingress_ready[0])
+  );
+
+  sort_window #(
+    .DEPTH (SORT_WINDOW_DEPTH)
+  ) u_window0 (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .enable         (cfg_head_enable[0]),
+    .scan_en        (scan_en),
+    .in_valid       (ingress_valid[0]),
+    .in_beat        (ingress_beat[0]),
+    .in_last        (ingress_last[0]),
+    .in_ready       (ingress_ready[0]),
+    .wr_valid       (window_wr_valid[0]),
+    .wr_point       (window_wr_point[0]),
+    .wr_ready       (window_wr_ready[0]),
+    .close_valid    (window_close_valid[0]),
+    .close_ready    (window_close_ready[0]),
+    .drop_displaced (ev_drop_displaced[0]),
+    .drop_overflow  (ev_drop_overflow[0])
+  );
+
+  sort_buffer u_buffer0 (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .enable       (cfg_head_enable[0]),
+    .wr_valid     (window_wr_valid[0]),
+    .wr_point     (window_wr_point[0]),
+    .wr_ready     (window_wr_ready[0]),
+    .close_valid  (window_close_valid[0]),
+    .close_ready  (window_close_ready[0]),
+    .half_ready   (half_ready[0]),
+    .rd_remaining (rd_remaining[0]),
+    .rd_req       (rd_req[0]),
+    .release_half (release_half[0]),
+    .rd_valid     (rd_valid[0]),
+    .rd_point     (rd_point[43:0])
+  );
+
+  head_ingress u_ingress1 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .enable    (cfg_head_enable[1]),
+    .s_tdata   (head1_tdata),
+    .s_tvalid  (head1_tvalid),
+    .s_tlast   (head1_tlast),
+    .s_tready  (head1_tready),
+    .out_valid (ingress_valid[1]),
+    .out_beat  (ingress_beat[1]),
+    .out_last  (ingress_last[1]),
+    .out_ready (ingress_ready[1])
+  );
+
+  sort_window #(
+    .DEPTH (SORT_WINDOW_DEPTH)
+  ) u_window1 (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .enable         (cfg_head_enable[1]),
+    .scan_en        (scan_en),
+    .in_valid       (ingress_valid[1]),
+    .in_beat        (ingress_beat[1]),
+    .in_last        (ingress_last[1]),
+    .in_ready       (ingress_ready[1]),
+    .wr_valid       (window_wr_valid[1]),
+    .wr_point       (window_wr_point[1]),
+    .wr_ready       (window_wr_ready[1]),
+    .close_valid    (window_close_valid[1]),
+    .close_ready    (window_close_ready[1]),
+    .drop_displaced (ev_drop_displaced[1]),
+    .drop_overflow  (ev_drop_overflow[1])
+  );
+
+  sort_buffer u_buffer1 (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .enable       (cfg_head_enable[1]),
+    .wr_valid     (window_wr_valid[1]),
+    .wr_point     (window_wr_point[1]),
+    .wr_ready     (window_wr_ready[1]),
+    .close_valid  (window_close_valid[1]),
+    .close_ready  (window_close_ready[1]),
+    .half_ready   (half_ready[1]),
+    .rd_remaining (rd_remaining[1]),
+    .rd_req       (rd_req[1]),
+    .release_half (release_half[1]),
+    .rd_valid     (rd_valid[1]),
+    .rd_point     (rd_point[87:44])
+  );
+
+  head_ingress u_ingress2 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .enable    (cfg_head_enable[2]),
+    .s_tdata   (head2_tdata),
+    .s_tvalid  (head2_tvalid),
+    .s_tlast   (head2_tlast),
+    .s_tready  (head2_tready),
+    .out_valid (ingress_valid[2]),
+    .out_beat  (ingress_beat[2]),
+    .out_last  (ingress_last[2]),
+    .out_ready (ingress_ready[2])
+  );
+
+  sort_window #(
+    .DEPTH (SORT_WINDOW_DEPTH)
+  ) u_window2 (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .enable         (cfg_head_enable[2]),
+    .scan_en        (scan_en),
+    .in_valid       (ingress_valid[2]),
+    .in_beat        (ingress_beat[2]),
+    .in_last        (ingress_last[2]),
+    .in_ready       (ingress_ready[2]),
+    .wr_valid       (window_wr_valid[2]),
+    .wr_point       (window_wr_point[2]),
+    .wr_ready       (window_wr_ready[2]),
+    .close_valid    (window_close_valid[2]),
+    .close_ready    (window_close_ready[2]),
+    .drop_displaced (ev_drop_displaced[2]),
+    .drop_overflow  (ev_drop_overflow[2])
+  );
+
+  sort_buffer u_buffer2 (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .enable       (cfg_head_enable[2]),
+    .wr_valid     (window_wr_valid[2]),
+    .wr_point     (window_wr_point[2]),
+    .wr_ready     (window_wr_ready[2]),
+    .close_valid  (window_close_valid[2]),
+    .close_ready  (window_close_ready[2]),
+    .half_ready   (half_ready[2]),
+    .rd_remaining (rd_remaining[2]),
+    .rd_req       (rd_req[2]),
+    .release_half (release_half[2]),
+    .rd_valid     (rd_valid[2]),
+    .rd_point     (rd_point[131:88])
+  );
+
+  head_ingress u_ingress3 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .enable    (cfg_head_enable[3]),
+    .s_tdata   (head3_tdata),
+    .s_tvalid  (head3_tvalid),
+    .s_tlast   (head3_tlast),
+    .s_tready  (head3_tready),
+    .out_valid (ingress_valid[3]),
+    .out_beat  (ingress_beat[3]),
+    .out_last  (ingress_last[3]),
+    .out_ready (ingress_ready[3])
+  );
+
+  sort_window #(
+    .DEPTH (SORT_WINDOW_DEPTH)
+  ) u_window3 (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .enable         (cfg_head_enable[3]),
+    .scan_en        (scan_en),
+    .in_valid       (ingress_valid[3]),
+    .in_beat        (ingress_beat[3]),
+    .in_last        (ingress_last[3]),
+    .in_ready       (ingress_ready[3]),
+    .wr_valid       (window_wr_valid[3]),
+    .wr_point       (window_wr_point[3]),
+    .wr_ready       (window_wr_ready[3]),
+    .close_valid    (window_close_valid[3]),
+    .close_ready    (window_close_ready[3]),
+    .drop_displaced (ev_drop_displaced[3]),
+    .drop_overflow  (ev_drop_overflow[3])
+  );
+
+  sort_buffer u_buffer3 (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .enable       (cfg_head_enable[3]),
+    .wr_valid     (window_wr_valid[3]),
+    .wr_point     (window_wr_point[3]),
+    .wr_ready     (window_wr_ready[3]),
+    .close_valid  (window_close_valid[3]),
+    .close_ready  (window_close_ready[3]),
+    .half_ready   (half_ready[3]),
+    .rd_remaining (rd_remaining[3]),
+    .rd_req       (rd_req[3]),
+    .release_half (release_half[3]),
+    .rd_valid     (rd_valid[3]),
+    .rd_point     (rd_point[175:132])
+  );
+
+  // merge and walker
+  logic         reading;
+  logic         flush;
+  logic [3:0]   pop;
+  logic [3:0]   front_known;
+  logic [3:0]   front_present;
+  logic [3:0]   front_quality_ok;
+  logic [79:0]  front_x;
+  logic [63:0]  front_z;
+  logic         reads_idle;
+
+  merge_network u_merge (
+    .clk                   (clk_core),
+    .rst_n                 (rst_core_sync_n),
+    .scan_en               (scan_en),
+    .cfg_head_enable       (cfg_head_enable),
+    .cfg_quality_threshold (cfg_quality_threshold),
+    .reading               (reading),
+    .flush                 (flush),
+    .pop                   (pop),
+    .half_ready            (half_ready),
+    .rd_remaining          (rd_remaining),
+    .rd_req                (rd_req),
+    .rd_valid              (rd_valid),
+    .rd_point              (rd_point),
+    .front_known           (front_known),
+    .front_present         (front_present),
+    .front_quality_ok      (front_quality_ok),
+    .front_x               (front_x),
+    .front_z               (front_z),
+    .reads_idle            (reads_idle)
+  );
+
+  logic         line_start;
+  logic         line_select;
+  logic [1:0]   line_free;
+  logic         column_valid;
+  logic [10:0]  column;
+  logic [3:0]   left_valid;
+  logic [3:0]   left_quality_ok;
+  logic [79:0]  left_x;
+  logic [83:0]  left_limit;
+  logic [63:0]  left_z;
+  logic         pipeline_busy;
+
+  column_walker u_walker (
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
+    .cfg_head_enable  (cfg_head_enable),
+    .cfg_gap_limit    (cfg_gap_limit),
+    .cfg_loaded       (cfg_loaded),
+    .copy_pending     (copy_pending),
+    .half_ready       (half_ready),
+    .release_half     (release_half),
+    .reading          (reading),
+    .flush            (flush),
+    .pop              (pop),
+    .front_known      (front_known),
+    .front_present    (front_present),
+    .front_quality_ok (front_quality_ok),
+    .front_x          (front_x),
+    .front_z          (front_z),
+    .reads_idle       (reads_idle),
+    .line_free        (line_free),
+    .line_start       (line_start),
+    .line_select      (line_select),
+    .column_valid     (column_valid),
+    .column           (column),
+    .left_valid       (left_valid),
+    .left_quality_ok  (left_quality_ok),
+    .left_x           (left_x),
+    .left_limit       (left_limit),
+    .left_z           (left_z),
+    .pipeline_busy    (pipeline_busy),
+    .core_idle        (core_idle),
+    .ev_line_started  (ev_line_started)
+  );
+
+  // interpolation
+  logic [1:0]   write_line;
+  logic [8:0]   write_address;
+  logic [63:0]  write_mask;
+  logic [63:0]  write_data;
+  logic         write_last;
+
+  interp_pipeline u_interp (
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .column_valid     (column_valid),
+    .column           (column),
+    .left_valid       (left_valid),
+    .left_quality_ok  (left_quality_ok),
+    .left_x           (left_x),
+    .left_limit       (left_limit),
+    .left_z           (left_z),
+    .front_present    (front_present),
+    .front_quality_ok (front_quality_ok),
+    .front_x          (front_x),
+    .front_z          (front_z),
+    .cfg_head_enable  (cfg_head_enable),
+    .cfg_priority     (cfg_priority),
+    .cfg_gain         (cfg_gain),
+    .cfg_offset       (cfg_offset),
+    .busy             (pipeline_busy),
+    .nodata_column    (ev_nodata_column),
+    .write_line       (write_line),
+    .write_address    (write_address),
+    .write_mask       (write_mask),
+    .write_data       (write_data),
+    .write_last       (write_last)
+  );
+
+  // line SRAMs and output
+  logic         read_ready;
+  logic         read_req;
+  logic [8:0]   read_address;
+  logic [63:0]  read_data;
+
+  line_buffer u_lines (
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .line_start    (line_start),
+    .line_select   (line_select),
+    .line_free     (line_free),
+    .write_line    (write_line),
+    .write_address (write_address),
+    .write_mask    (write_mask),
+    .write_data    (write_data),
+    .write_last    (write_last),
+    .read_ready    (read_ready),
+    .read_req      (read_req),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  line_stream_out u_out (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
+    .read_ready   (read_ready),
+    .read_req     (read_req),
+    .read_address (read_address),
+    .read_data    (read_data),
+    .line_tdata   (line_tdata),
+    .line_tvalid  (line_tvalid),
+    .line_tlast   (line_tlast),
+    .line_tready  (line_tready),
+    .ev_line_sent (ev_line_sent)
+  );
+
+  // register crossing
+  logic         cfg_req;
+  logic [175:0] cfg_word;
+  logic         cfg_ack;
+  logic         snap_req;
+  logic         snap_ack;
+  logic [191:0] snap_bank;
+  logic         status_loaded;
+  logic         status_idle;
+
+  core_regs u_core_regs (
+    .clk                   (clk_core),
+    .rst_n                 (rst_core_sync_n),
+    .scan_en               (scan_en),
+    .presetn_pin           (presetn),
+    .cfg_req               (cfg_req),
+    .cfg_word              (cfg_word),
+    .cfg_ack               (cfg_ack),
+    .snap_req              (snap_req),
+    .snap_ack              (snap_ack),
+    .snap_bank             (snap_bank),
+    .core_idle             (core_idle),
+    .status_loaded         (status_loaded),
+    .status_idle           (status_idle),
+    .cfg_head_enable       (cfg_head_enable),
+    .cfg_gap_limit         (cfg_gap_limit),
+    .cfg_quality_threshold (cfg_quality_threshold),
+    .cfg_priority          (cfg_priority),
+    .cfg_gain              (cfg_gain),
+    .cfg_offset            (cfg_offset),
+    .cfg_loaded            (cfg_loaded),
+    .copy_pending          (copy_pending),
+    .ev_drop_displaced     (ev_drop_displaced),
+    .ev_drop_overflow      (ev_drop_overflow),
+    .ev_line_started       (ev_line_started),
+    .ev_line_sent          (ev_line_sent),
+    .ev_nodata_column      (ev_nodata_column)
+  );
+
+  apb_regs #(
+    .WINDOW_DEPTH (SORT_WINDOW_DEPTH)
+  ) u_apb_regs (
+    .pclk          (pclk),
+    .presetn_n     (presetn_sync_n),
+    .scan_en       (scan_en),
+    .rst_core_pin  (rst_core_n),
+    .paddr         (apb_paddr),
+    .psel          (apb_psel),
+    .penable       (apb_penable),
+    .pwrite        (apb_pwrite),
+    .pwdata        (apb_pwdata),
+    .prdata        (apb_prdata),
+    .pready        (apb_pready),
+    .pslverr       (apb_pslverr),
+    .cfg_req       (cfg_req),
+    .cfg_word      (cfg_word),
+    .cfg_ack       (cfg_ack),
+    .snap_req      (snap_req),
+    .snap_ack      (snap_ack),
+    .snap_bank     (snap_bank),
+    .status_loaded (status_loaded),
+    .status_idle   (status_idle)
+  );
+
+endmodule
