@@ -1,8 +1,8 @@
 // Interpolation pipeline from the selected bracket to the line SRAM pins.
-// Stage 0 picks the first valid head in priority order and loads the bracket (t = 0). Stages 1 to 10
-// compute q, zq and the scaled sum in registers stage<N>_*, and stage 11 resolves the height, saturates
-// it and drives one 16-bit lane of the filling line SRAM, so every column is written exactly 11 edges
-// after t = 0. The pipeline never stalls; a valid bit travels with each column.
+// Stage 0 checks each head's pair, picks the first valid head in priority order and loads its bracket
+// (t = 0). Stages 1 to 10 compute q, zq and the scaled sum in registers stage<N>_*, and stage 11
+// resolves the height, saturates it and drives one 16-bit lane of the filling line SRAM, so every column
+// is written exactly 11 edges after t = 0. The pipeline never stalls; a valid bit travels with each column.
 module interp_pipeline (
   input  logic        clk,
   input  logic        rst_n,

@@ -57,7 +57,7 @@ module line_stream_out (
   end
 
   // read capture
-  // The SRAM data pins settle late in the cycle, so they go straight into this register.
+  // The SRAM data pins settle late in the cycle, so only the line select mux sits before this register.
   logic capture_clock;
 
   clock_gate u_capture_gate (
