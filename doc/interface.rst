@@ -120,10 +120,14 @@ Outcomes where requests meet:
 case                                             outcome
 ================================================ ==============================================
 configuration write while ``UPDATE_PENDING``     ends with ``apb_pslverr``, nothing written
+automatic copy pending (after either reset)      ``UPDATE_PENDING`` is high, so configuration
+                                                 writes end with ``apb_pslverr`` until it lands
 ``UPDATE`` while ``UPDATE_PENDING``              no effect, completes without error
 ``UPDATE`` and ``SNAPSHOT`` in one write         both are requested, in either order
-``UPDATE`` while ``CORE_RESET``                  completes without error; the copy is made
-                                                 once the core leaves reset
+``UPDATE`` while ``CORE_RESET``                  completes without error and clears the dirty
+                                                 flag; the copy is made once the core leaves
+                                                 reset
+``UPDATE`` and ``SNAPSHOT`` while ``CORE_RESET``  the whole write ends with ``apb_pslverr``
 update against a line start                      the line does not start while a copy is
                                                  pending; the copy lands first
 copy while the APB side is reset                 the copy is discarded (``CONFIG_LOADED``
@@ -168,6 +172,8 @@ case                                             outcome
                                                  profile boundary, all on the same profile
 ``rst_core_n`` during a line transfer            the line is not completed, no ``line_tlast``
 ``presetn`` low                                  ``apb_pready`` low
+first two ``pclk`` cycles after ``presetn``      ``CORE_RESET`` reads 1, so a counter read or
+                                                 ``SNAPSHOT`` there ends with ``apb_pslverr``
 ``presetn`` during an update or snapshot         the core drops its acknowledge; the copy
                                                  repeats with reset values after release
 ================================================ ==============================================
