@@ -30,7 +30,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=review +seed=2",
+      "+test=resets_core +seed=3",
+      "+test=resets_apb +seed=4",
+      "+test=resets_both +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=contention +seed=7",
+      "+test=apb +seed=8",
+      "+test=arith +seed=9",
+      "+test=disable +seed=10"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pool_hmr_model.sv",
