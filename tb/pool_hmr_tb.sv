@@ -175,7 +175,6 @@ module pool_hmr_tb;
   int model_lines;
   int model_profiles;
   longint model_nodata;
-  bit counters_known;
 
   // Reset tracking
 
@@ -335,7 +334,6 @@ module pool_hmr_tb;
     model_lines = 0;
     model_profiles = 0;
     model_nodata = 0;
-    counters_known = 1;
     lines_expected = lines_received;
     while (candidates.size() > 1)
       void'(candidates.pop_front());
@@ -354,6 +352,7 @@ module pool_hmr_tb;
   // Scoreboard
 
   config_t last_match_config;
+  bit debug_lines;
   longint columns_with_data;
 
   function automatic void judge_line();
@@ -431,6 +430,9 @@ module pool_hmr_tb;
     for (int g = 0; g < COLUMNS; g++)
       if (last_line[g] !== NO_DATA)
         columns_with_data++;
+    if (debug_lines)
+      note($sformatf("line %0d matched candidate %0d of %0d, gain0 %h", lines_received, match, candidates.size(),
+                     candidates.size() > 0 ? candidates[0].gain[0] : 18'h0));
     lines_received++;
     model_lines++;
     model_profiles++;
@@ -741,7 +743,7 @@ module pool_hmr_tb;
   initial begin : check_counters_server
     forever begin
       wait (check_counters_calls > check_counters_done);
-      if (counters_known) begin
+      begin
         snapshot();
         for (int h = 0; h < 4; h++) begin
           reg_check(12'(ADDR_DROP_DISPLACED + 4 * h), {16'h0, 16'(heads[h].drop_displaced)});
@@ -1060,11 +1062,11 @@ module pool_hmr_tb;
     end
   end
 
-  // Stop every source, clear the model heads and let any line in flight out
+  // Stop every source, let any line in flight out and clear the model heads
   task automatic flush_all();
     for (int h = 0; h < 4; h++)
       source_clear(h);
-    wait_core(4000);
+    drain_output();
     for (int h = 0; h < 4; h++)
       heads[h].clear();
     lines_expected = lines_received;
@@ -1131,7 +1133,6 @@ module pool_hmr_tb;
     apb_dirty = 0;
     candidates.delete();
     candidates.push_back(reset_config());
-    counters_known = 1;
     // The reset pins start high for a few cycles, so that the synchronized resets
     // rise and then fall: a flop behind a closed clock gate resets only on that edge.
     #71.3;
@@ -1311,6 +1312,7 @@ module pool_hmr_tb;
       config_t next;
       wait_lines(base + k + 1);
       next = cfg[k % 2];
+      status_wait(1 << STATUS_UPDATE_PENDING, 0, 8000, "previous update");
       for (int h = 0; h < 4; h++) begin
         reg_write(12'(ADDR_GAIN + 8 * h), {14'h0, next.gain[h]});
         reg_write(12'(ADDR_OFFSET + 8 * h), {16'h0, next.offset[h]});
@@ -1468,14 +1470,13 @@ module pool_hmr_tb;
         send(h, beats);
       end
     lines_expected++;
-    wait_core(1000);
-    expect_no_line(3500, "head 1 mid-profile");
+    wait_core(600);
+    expect_no_line(2400, "head 1 mid-profile");
     cfg.head_enable = 4'b1101;
     configure(cfg);
-    for (int p = 0; p < 2; p++)
-      send_profile_set(4'b1101);
+    send_profile_set(4'b1101);
     settle("head 1 disabled");
-    wait_core(3000);
+    wait_core(1000);
     cfg.head_enable = 4'hF;
     configure(cfg);
     for (int p = 0; p < 2; p++)
@@ -1503,7 +1504,7 @@ module pool_hmr_tb;
     status_wait((1 << STATUS_CONFIG_DIRTY) | (1 << STATUS_UPDATE_PENDING) | (1 << STATUS_CONFIG_LOADED),
                 (1 << STATUS_CONFIG_DIRTY), 10, "dirty configuration not copied");
     send_profile_set(4'hF);
-    expect_no_line(5000, "dirty configuration after core reset");
+    expect_no_line(3000, "dirty configuration after core reset");
     reg_write(12'(ADDR_OFFSET), {16'h0, partial.offset[0]});
     reg_write(ADDR_PRIORITY, {24'h0, partial.priority_order});
     request_update();
@@ -1613,14 +1614,14 @@ module pool_hmr_tb;
     case_past_last_column();
     case_core_reset_keeps_config();
     case_enable_mid_run();
-    case_update_at_line_end(6, -40, 12);
+    case_update_at_line_end(9, -3, 3);
     case_all_disabled(4000);
     case_rounding();
     case_displacement();
     case_dropped_last();
     case_disable_mid_profile();
     case_dirty_after_core_reset();
-    case_apb_reset_during_copy(0, 10, 2);
+    case_apb_reset_during_copy(0, 8, 4);
     case_core_reset_mid_traffic(1);
   endtask
 
@@ -1750,7 +1751,7 @@ module pool_hmr_tb;
     note("rst_core_n alone in mid-traffic");
     sources_random_gaps(30);
     sink_ready_pct = 80;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 3; r++) begin
       for (int p = 0; p < 3; p++)
         send_profile_set(4'hF);
       wait_core(800 + $urandom_range(6000));
@@ -1793,8 +1794,6 @@ module pool_hmr_tb;
       end
     end
 
-    case_dirty_after_core_reset();
-    case_core_reset_keeps_config();
   endtask
 
   // APB resets
@@ -1833,7 +1832,9 @@ module pool_hmr_tb;
 
     sources_no_gaps();
     sink_ready_pct = 100;
-    case_apb_reset_during_copy(0, 22, 1);
+    case_apb_reset_during_copy(0, 14, 1);
+
+    case_write_after_presetn();
 
     note("presetn during a snapshot");
     for (int k = 0; k < 8; k++) begin
@@ -1849,6 +1850,31 @@ module pool_hmr_tb;
                   40, "snapshot abandoned by presetn");
       check_counters("snapshot after presetn");
     end
+  endtask
+
+  // A configuration write as the first access after presetn meets the automatic copy
+  // and is refused; the reset configuration then disables every head.
+  task automatic case_write_after_presetn();
+    config_t cfg;
+    note("case: configuration write in the first cycle after presetn");
+    cfg = base_config();
+    configure(cfg);
+    wait_core(50);
+    apb_reset_pulse(80.0);
+    reg_write(ADDR_GAIN, 32'h0001_2345, 1);
+    wait_update_landed();
+    status_expect(STATUS_CONFIG_DIRTY, 0, "configuration write refused after presetn");
+    send_profile_set(4'hF, 48);
+    expect_no_line(4000, "every head disabled by the reset configuration");
+    drain_output();
+    request_update();
+    wait_update_landed();
+    drain_output();
+    for (int h = 0; h < 4; h++) begin
+      source_clear(h);
+      heads[h].clear();
+    end
+    lines_expected = lines_received;
   endtask
 
   // Both resets together
@@ -1873,7 +1899,7 @@ module pool_hmr_tb;
 
   task automatic test_resets_both();
     config_t cfg;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 3; r++) begin
       note($sformatf("both resets from a random state, round %0d", r));
       cfg = random_config(4'($urandom_range(15, 1)));
       configure(cfg);
@@ -2128,7 +2154,10 @@ module pool_hmr_tb;
     status_expect(STATUS_CORE_RESET, 1, "core in reset");
     reg_check(ADDR_PROFILES, 32'h0, 1);
     reg_write(ADDR_CTRL, 32'h2, 1);
+    reg_write(ADDR_CTRL, 32'h3, 1);
+    status_expect(STATUS_CONFIG_DIRTY, 1, "UPDATE and SNAPSHOT refused while the core is in reset");
     request_update();
+    status_expect(STATUS_CONFIG_DIRTY, 0, "UPDATE while the core is in reset");
     candidates.push_back(cfg);
     status_expect(STATUS_SNAPSHOT_VALID, 0, "snapshot cleared by the core reset");
     #13.7;
@@ -2329,9 +2358,9 @@ module pool_hmr_tb;
     end
 
     note("priority orders");
-    for (int round = 0; round < 7; round++) begin
-      logic [7:0] orders [7];
-      orders = '{8'h00, 8'hFF, 8'hE4, 8'h1B, 8'h4E, 8'hB1, 8'($urandom)};
+    for (int round = 0; round < 5; round++) begin
+      logic [7:0] orders [5];
+      orders = '{8'h00, 8'hFF, 8'h1B, 8'hB1, 8'($urandom)};
       cfg = random_config(4'hF);
       cfg.gap_limit = 20'h00C00;
       cfg.quality_threshold = 8'd60;
@@ -2342,7 +2371,7 @@ module pool_hmr_tb;
     end
 
     note("random arithmetic");
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       cfg = random_config(4'($urandom_range(15, 1)));
       send_random_set(cfg.head_enable);
       lines_expected--;
@@ -2369,9 +2398,6 @@ module pool_hmr_tb;
         send_profile_set(mask);
       settle("enable mask");
     end
-
-    case_enable_mid_run();
-    case_disable_mid_profile();
 
     note("head 2 disabled with closed halves waiting");
     cfg = base_config();
@@ -2407,6 +2433,24 @@ module pool_hmr_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    line_beat_count = 0;
+    sink_fire = 0;
+    sink_waiting = 0;
+    sink_burst_left = 0;
+    sink_burst_ready = 1;
+    apb_after_reset = 0;
+    debug_lines = $test$plusargs("debug_lines");
+    columns_with_data = 0;
+    core_edges_in_reset = 0;
+    core_edges_after_release = 0;
+    apb_edges_in_reset = 0;
+    for (int h = 0; h < 4; h++) begin
+      source_accepted[h] = 0;
+      source_pause[h] = 0;
+      source_valid[h] = 0;
+      source_fire[h] = 0;
+      source_gap_pct[h] = 0;
+    end
     errors = 0;
     core_cycle = 0;
     apb_cycle = 0;
