@@ -306,6 +306,9 @@ module pool_hmr_tb;
       end
       if (scan_out !== 8'h00)
         fail("scan_out not 0 in function mode");
+      for (int h = 0; h < 4; h++)
+        if (heads_off[h] && head_tready[h] !== 1'b0)
+          fail($sformatf("disabled head %0d raised tready", h));
       sink_step();
       for (int h = 0; h < 4; h++)
         source_step(h);
@@ -343,6 +346,7 @@ module pool_hmr_tb;
     core_edges_after_release = 0;
 
   always @(negedge presetn) begin
+    heads_off = 4'h0;
     apb_edges_in_reset = 0;
     apb_config = reset_config();
     apb_dirty = 0;
@@ -352,6 +356,7 @@ module pool_hmr_tb;
   // Scoreboard
 
   config_t last_match_config;
+  logic [3:0] heads_off;
   bit debug_lines;
   longint columns_with_data;
 
@@ -530,6 +535,8 @@ module pool_hmr_tb;
     forever begin
       wait (apb_posted > apb_served);
       request = apb_requests.pop_front();
+      if (request.write && {request.address[11:2], 2'b00} == ADDR_CTRL && request.data[0])
+        heads_off = 4'h0;
 
       @(negedge pclk);
       apb_psel = 1'b1;
@@ -669,13 +676,13 @@ module pool_hmr_tb;
     forever begin
       wait (write_config_calls > write_config_done);
       cfg = write_config_argument;
-      reg_write(ADDR_HEAD_ENABLE, {28'($urandom), cfg.head_enable});
-      reg_write(ADDR_GAP_LIMIT, {12'($urandom), cfg.gap_limit});
-      reg_write(ADDR_QUALITY_THRESHOLD, {24'($urandom), cfg.quality_threshold});
-      reg_write(ADDR_PRIORITY, {24'($urandom), cfg.priority_order});
-      for (int h = 0; h < 4; h++) begin
-        reg_write(12'(ADDR_GAIN + 8 * h), {14'($urandom), cfg.gain[h]});
-        reg_write(12'(ADDR_OFFSET + 8 * h), {16'($urandom), cfg.offset[h]});
+      for (int i = 0; i < 12; i++) begin
+        logic [11:0] address;
+        logic [31:0] value;
+        address = i < 4 ? 12'(ADDR_HEAD_ENABLE + 4 * i) : 12'(ADDR_GAIN + 4 * (i - 4));
+        value = config_register(cfg, address);
+        if (value != config_register(apb_config, address) || $urandom_range(3) == 0)
+          reg_write(address, value | ($urandom & ~config_register('1, address)));
       end
       write_config_done++;
     end
@@ -713,6 +720,7 @@ module pool_hmr_tb;
       write_config(cfg);
       request_update();
       wait_update_landed();
+      heads_off = ~cfg.head_enable;
       for (int h = 0; h < 4; h++)
         if (previous.head_enable[h] != cfg.head_enable[h])
           heads[h].clear();
@@ -1050,7 +1058,7 @@ module pool_hmr_tb;
       wait (settle_calls > settle_done);
       wait_sources_empty(12000 * (lines_expected - lines_received + 2));
       wait_lines(lines_expected);
-      wait_core(600);
+      wait_core(150);
       if (lines_received != lines_expected)
         fail($sformatf("%s: %0d lines received, %0d expected", settle_where, lines_received, lines_expected));
       for (int h = 0; h < 4; h++)
@@ -1091,14 +1099,20 @@ module pool_hmr_tb;
   task automatic core_reset_pulse(real length_ns);
     #($urandom_range(997) / 100.0);
     rst_core_n = 1'b0;
-    #(length_ns);
+    #0.5;
+    if (head_tready[0] || head_tready[1] || head_tready[2] || head_tready[3] || line_tvalid)
+      fail("head tready or line_tvalid still high as rst_core_n falls");
+    #(length_ns - 0.5);
     rst_core_n = 1'b1;
   endtask
 
   task automatic apb_reset_pulse(real length_ns);
     #($urandom_range(997) / 100.0);
     presetn = 1'b0;
-    #(length_ns);
+    #0.5;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready still high as presetn falls");
+    #(length_ns - 0.5);
     presetn = 1'b1;
     apb_after_reset = 1;
   endtask
@@ -1392,35 +1406,44 @@ module pool_hmr_tb;
                        heights[i]));
   endtask
 
-  // Points displaced by exactly W and by W + 1
+  // Points displaced by exactly W and by W + 1, each head in its own band of columns,
+  // so every head's bracket is the one selected there
   task automatic case_displacement();
-    shape_t s;
+    config_t cfg;
     beat_t beats [$];
     beat_t moved;
-    int displaced;
+    int displaced [4];
+    int moves;
     note("case: displacement by W and W + 1");
-    configure(base_config());
-    displaced = heads[0].drop_displaced;
-    s = plain_shape(120, 256 * 3, 256 * 16);
-    s.z_walk = 50;
-    build_profile(s, beats);
-    moved = beats[20];
-    beats.delete(20);
-    beats.insert(20 + window_depth, moved);
-    moved = beats[70];
-    beats.delete(70);
-    beats.insert(70 + window_depth + 1, moved);
-    send(0, beats);
-    for (int h = 1; h < 4; h++) begin
-      build_profile(dense_shape(h, 120), beats);
+    cfg = base_config();
+    cfg.gap_limit = 20'h00300;
+    configure(cfg);
+    for (int h = 0; h < 4; h++) begin
+      shape_t s;
+      displaced[h] = heads[h].drop_displaced;
+      s = plain_shape(240, (h * 512 + 4) * 256 + 64 * h, 512);
+      s.z_walk = 40 + 20 * h;
+      s.z_start = 300 * h;
+      build_profile(s, beats);
+      moved = beats[10];
+      beats.delete(10);
+      beats.insert(10 + window_depth, moved);
+      moves = 0;
+      for (int i = 30; i + window_depth + 1 < 240; i += 25) begin
+        moves++;
+        moved = beats[i];
+        beats.delete(i);
+        beats.insert(i + window_depth + 1, moved);
+      end
       send(h, beats);
     end
     lines_expected++;
     send_profile_set(4'hF);
     settle("displacement");
-    if (heads[0].drop_displaced - displaced != 1)
-      fail($sformatf("model dropped %0d points for displacements W and W + 1, expected 1",
-                     heads[0].drop_displaced - displaced));
+    for (int h = 0; h < 4; h++)
+      if (heads[h].drop_displaced - displaced[h] != moves)
+        fail($sformatf("model dropped %0d points of head %0d for displacements by W + 1, expected %0d",
+                       heads[h].drop_displaced - displaced[h], h, moves));
     check_counters("displacement");
   endtask
 
@@ -1429,12 +1452,14 @@ module pool_hmr_tb;
     shape_t s;
     beat_t beats [$];
     int displaced;
-    int overflow;
+    int overflow [4];
+    int extra [4];
     note("case: dropped last points");
     configure(base_config());
     displaced = heads[0].drop_displaced;
-    overflow = heads[1].drop_overflow;
-    s = plain_shape(100, 256, 256 * 20);
+    for (int h = 0; h < 4; h++)
+      overflow[h] = heads[h].drop_overflow;
+    s = plain_shape(100, 256, 256 * 8);
     build_profile(s, beats);
     beats[beats.size() - 1].last = 0;
     send(0, beats);
@@ -1443,14 +1468,30 @@ module pool_hmr_tb;
     s.z_walk = 100;
     build_profile(s, beats);
     send(1, beats);
-    build_profile(dense_shape(2), beats);
+    s = plain_shape(265, 512, 256 * 7);
+    s.z_walk = 60;
+    build_profile(s, beats);
     send(2, beats);
     send_close(3);
     lines_expected++;
+
+    extra = '{12, 10, 0, 15};
+    for (int h = 0; h < 4; h++) begin
+      s = dense_shape(h, 256 + extra[h]);
+      s.step_x = 2000;
+      build_profile(s, beats);
+      send(h, beats);
+    end
+    lines_expected++;
     send_profile_set(4'hF);
     settle("dropped last points");
-    if (heads[0].drop_displaced - displaced != 1 || heads[1].drop_overflow - overflow != 1)
-      fail("model drop counts for the dropped last points");
+    if (heads[0].drop_displaced - displaced != 1)
+      fail("model: the displaced last point of head 0 is not dropped");
+    extra = '{12, 11, 9, 15};
+    for (int h = 0; h < 4; h++)
+      if (heads[h].drop_overflow - overflow[h] != extra[h])
+        fail($sformatf("model: head %0d dropped %0d points by overflow, expected %0d", h,
+                       heads[h].drop_overflow - overflow[h], extra[h]));
     check_counters("dropped last points");
   endtask
 
@@ -2439,6 +2480,7 @@ module pool_hmr_tb;
     sink_burst_left = 0;
     sink_burst_ready = 1;
     apb_after_reset = 0;
+    heads_off = 4'h0;
     debug_lines = $test$plusargs("debug_lines");
     columns_with_data = 0;
     core_edges_in_reset = 0;
