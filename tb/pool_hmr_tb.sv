@@ -297,7 +297,8 @@ module pool_hmr_tb;
 
   always @(negedge clk_core) begin
     if (armed_core) begin
-      if ((!rst_core_n && core_edges_in_reset >= 1) || (rst_core_n && core_edges_after_release <= 2)) begin
+      if ((!rst_core_n && core_edges_in_reset >= 1) || (rst_core_n && !test_mode && core_edges_after_release <= 2))
+      begin
         for (int h = 0; h < 4; h++)
           if (head_tready[h] !== 1'b0)
             fail($sformatf("head%0d_tready high in or just after core reset", h));
@@ -1987,6 +1988,17 @@ module pool_hmr_tb;
         settle("after both resets in the handshake");
       end
     end
+
+    note("test_mode: the reset pins act directly");
+    test_mode = 1'b1;
+    both_resets_pulse();
+    check_after_both_resets();
+    configure(random_config(4'hF));
+    send_profile_set(4'hF, 64);
+    settle("in test_mode");
+    test_mode = 1'b0;
+    both_resets_pulse();
+    check_after_both_resets();
   endtask
 
   // Backpressure
