@@ -15,13 +15,13 @@ module pool_hmr_tb;
     int first_x;
     int step_x;
     int jitter;
-    int displace_pct;
+    int displace_percent;
     int displace_max;
     int z_start;
     int z_walk;
-    int q_low;
-    int q_high;
-    int nopoint_pct;
+    int quality_low;
+    int quality_high;
+    int empty_percent;
     bit close_empty;
   } shape_t;
 
@@ -204,9 +204,8 @@ module pool_hmr_tb;
   beat_t source_beat [4];
   bit source_valid [4];
   bit source_fire [4];
-  int source_gap_pct [4];
+  int source_gap_percent [4];
   bit source_pause [4];
-  int source_accepted [4];
 
   function automatic void source_clear(int h);
     source_queue[h].delete();
@@ -217,12 +216,11 @@ module pool_hmr_tb;
   function automatic void source_step(int h);
     if (source_fire[h]) begin
       void'(heads[h].accept(source_beat[h].data, source_beat[h].last));
-      source_accepted[h]++;
       source_valid[h] = 0;
       source_fire[h] = 0;
     end
     if (!source_valid[h] && source_queue[h].size() > 0 && !source_pause[h] &&
-        $urandom_range(99) >= source_gap_pct[h]) begin
+        $urandom_range(99) >= source_gap_percent[h]) begin
       source_beat[h] = source_queue[h].pop_front();
       source_valid[h] = 1;
     end
@@ -236,7 +234,7 @@ module pool_hmr_tb;
 
   logic [63:0] line_beats [LINE_BEATS];
   int line_beat_count;
-  int sink_ready_pct;
+  int sink_ready_percent;
   int sink_burst;
   bit sink_hold;
   bit sink_fire;
@@ -254,12 +252,12 @@ module pool_hmr_tb;
     if (sink_burst > 0) begin
       if (sink_burst_left == 0) begin
         sink_burst_left = 1 + $urandom_range(sink_burst);
-        sink_burst_ready = $urandom_range(99) < sink_ready_pct;
+        sink_burst_ready = $urandom_range(99) < sink_ready_percent;
       end
       sink_burst_left--;
       return sink_burst_ready;
     end
-    return $urandom_range(99) < sink_ready_pct;
+    return $urandom_range(99) < sink_ready_percent;
   endfunction
 
   function automatic void sink_step();
@@ -496,7 +494,6 @@ module pool_hmr_tb;
   int apb_posted = 0;
   int apb_served = 0;
   logic [31:0] apb_results [int];
-  bit check_wait_states;
 
   task automatic apb_call(input apb_request_t request, output logic [31:0] data);
     int ticket;
@@ -520,11 +517,6 @@ module pool_hmr_tb;
     return (a >= ADDR_HEAD_ENABLE && a <= ADDR_PRIORITY) || (a >= ADDR_GAIN && a <= ADDR_OFFSET + 24);
   endfunction
 
-  function automatic bit is_mapped(logic [11:0] address);
-    logic [11:0] a;
-    a = {address[11:2], 2'b00};
-    return a == ADDR_ID || a == ADDR_CTRL || a == ADDR_STATUS || is_config(a) || is_counter(a);
-  endfunction
 
   initial begin : apb_server
     apb_request_t request;
@@ -567,7 +559,7 @@ module pool_hmr_tb;
         fail($sformatf("APB access to %h never completes", request.address));
       else if (apb_after_reset && waits > expected_waits + 4)
         fail($sformatf("first %s of %h after presetn took %0d wait states", kind, request.address, waits));
-      else if (check_wait_states && !apb_after_reset && waits != expected_waits)
+      else if (!apb_after_reset && waits != expected_waits)
         fail($sformatf("%s of %h took %0d wait states, expected %0d", kind, request.address, waits,
                        expected_waits));
       apb_after_reset = 0;
@@ -582,6 +574,8 @@ module pool_hmr_tb;
         apb_config = config_with(apb_config, request.address, request.data);
         apb_dirty = 1;
       end
+      if (request.write && !error && {request.address[11:2], 2'b00} == ADDR_CTRL && request.data[0])
+        apb_dirty = 0;
       apb_results[apb_served] = rdata;
       apb_served++;
     end
@@ -611,6 +605,8 @@ module pool_hmr_tb;
     reg_read(ADDR_STATUS, status);
     if (status[31:7] !== 0)
       fail($sformatf("STATUS unused bits set: %h", status));
+    if (status[STATUS_CONFIG_DIRTY] !== apb_dirty)
+      fail($sformatf("CONFIG_DIRTY reads %0d after the writes and commands so far", status[STATUS_CONFIG_DIRTY]));
   endtask
 
   task automatic status_expect(input int bit_index, input bit value, input string what);
@@ -691,7 +687,6 @@ module pool_hmr_tb;
 
   task automatic request_update();
     reg_write(ADDR_CTRL, 32'h1);
-    apb_dirty = 0;
   endtask
 
   task automatic wait_update_landed();
@@ -829,13 +824,13 @@ module pool_hmr_tb;
       s.first_x = first_x;
       s.step_x = step_x;
       s.jitter = 0;
-      s.displace_pct = 0;
+      s.displace_percent = 0;
       s.displace_max = 0;
       s.z_start = 0;
       s.z_walk = 0;
-      s.q_low = 255;
-      s.q_high = 255;
-      s.nopoint_pct = 0;
+      s.quality_low = 255;
+      s.quality_high = 255;
+      s.empty_percent = 0;
       s.close_empty = 0;
       return s;
     endfunction
@@ -854,7 +849,7 @@ module pool_hmr_tb;
       xs.sort();
       if (s.displace_max > 0)
         for (int i = s.count - 2; i >= 0; i--)
-          if ($urandom_range(99) < s.displace_pct) begin
+          if ($urandom_range(99) < s.displace_percent) begin
             target = clamp(i + 1 + $urandom_range(s.displace_max - 1), 0, xs.size() - 1);
             moved = xs[i];
             xs.delete(i);
@@ -862,14 +857,14 @@ module pool_hmr_tb;
           end
       z = s.z_start;
       for (int i = 0; i < xs.size(); i++) begin
-        if (s.nopoint_pct > 0 && $urandom_range(99) < s.nopoint_pct) begin
+        if (s.empty_percent > 0 && $urandom_range(99) < s.empty_percent) begin
           b.data = empty_beat();
           b.last = 0;
           beats.push_back(b);
         end
         if (s.z_walk > 0)
           z = clamp(z + int'($urandom_range(2 * s.z_walk)) - s.z_walk, -32768, 32767);
-        b.data = point_beat(xs[i], z, $urandom_range(s.q_high, s.q_low));
+        b.data = point_beat(xs[i], z, $urandom_range(s.quality_high, s.quality_low));
         b.last = (i == xs.size() - 1) && !s.close_empty;
         beats.push_back(b);
       end
@@ -885,12 +880,12 @@ module pool_hmr_tb;
       shape_t s;
       s = plain_shape(count, (2 * h) * 256 + $urandom_range(255), count < 256 ? 2048 : (COLUMNS * 256) / count);
       s.jitter = 200;
-      s.displace_pct = 10;
+      s.displace_percent = 10;
       s.displace_max = 2;
       s.z_start = int'($urandom_range(4000)) - 2000;
       s.z_walk = 300;
-      s.q_low = 0;
-      s.q_high = 255;
+      s.quality_low = 0;
+      s.quality_high = 255;
       return s;
     endfunction
 
@@ -904,13 +899,13 @@ module pool_hmr_tb;
       if (s.step_x < 0)
         s.step_x = 0;
       s.jitter = $urandom_range(600);
-      s.displace_pct = $urandom_range(15);
+      s.displace_percent = $urandom_range(15);
       s.displace_max = $urandom_range(depth + 4, 1);
       s.z_start = int'($urandom_range(60000)) - 30000;
       s.z_walk = $urandom_range(3000);
-      s.q_low = $urandom_range(40);
-      s.q_high = 255;
-      s.nopoint_pct = $urandom_range(1) ? 5 : 0;
+      s.quality_low = $urandom_range(40);
+      s.quality_high = 255;
+      s.empty_percent = $urandom_range(1) ? 5 : 0;
       s.close_empty = $urandom_range(3) == 0;
       case (kind)
         0: s.count = 0;
@@ -1135,15 +1130,14 @@ module pool_hmr_tb;
       head_tvalid[h] = 1'b0;
       head_tdata[h] = '0;
       head_tlast[h] = 1'b0;
-      source_gap_pct[h] = 0;
+      source_gap_percent[h] = 0;
       source_pause[h] = 0;
       source_valid[h] = 0;
       source_fire[h] = 0;
     end
-    sink_ready_pct = 100;
+    sink_ready_percent = 100;
     sink_burst = 0;
     sink_hold = 0;
-    check_wait_states = 1;
     apb_config = reset_config();
     apb_dirty = 0;
     candidates.delete();
@@ -1694,19 +1688,15 @@ module pool_hmr_tb;
       fail("model: z0 = 0, z1 = -1 at q = 2048 must give 0");
   endfunction
 
-  function automatic config_t with_enable(config_t cfg, logic [3:0] mask);
-    cfg.head_enable = mask;
-    return cfg;
-  endfunction
 
-  function automatic void sources_random_gaps(int max_pct);
+  function automatic void sources_random_gaps(int max_percent);
     for (int h = 0; h < 4; h++)
-      source_gap_pct[h] = $urandom_range(max_pct);
+      source_gap_percent[h] = $urandom_range(max_percent);
   endfunction
 
   function automatic void sources_no_gaps();
     for (int h = 0; h < 4; h++)
-      source_gap_pct[h] = 0;
+      source_gap_percent[h] = 0;
   endfunction
 
   // Waits until every head holds tready low for a stretch
@@ -1792,7 +1782,7 @@ module pool_hmr_tb;
 
     note("rst_core_n alone in mid-traffic");
     sources_random_gaps(30);
-    sink_ready_pct = 80;
+    sink_ready_percent = 80;
     for (int r = 0; r < 3; r++) begin
       for (int p = 0; p < 3; p++)
         send_profile_set(4'hF);
@@ -1807,11 +1797,11 @@ module pool_hmr_tb;
     check_counters("after core resets");
 
     note("rst_core_n while a line is half sent");
-    sink_ready_pct = 30;
+    sink_ready_percent = 30;
     send_profile_set(4'hF);
     wait (line_beat_count > 100);
     core_reset_with_restart(80.0, 2);
-    sink_ready_pct = 100;
+    sink_ready_percent = 100;
     settle("after a reset in a line transfer");
 
     note("rst_core_n in each cycle of an update handshake");
@@ -1843,7 +1833,7 @@ module pool_hmr_tb;
   task automatic test_resets_apb();
     config_t cfg;
     logic [31:0] id;
-    sink_ready_pct = 85;
+    sink_ready_percent = 85;
     sources_random_gaps(20);
     reg_read(ADDR_ID, id);
     for (int r = 0; r < 3; r++) begin
@@ -1873,7 +1863,7 @@ module pool_hmr_tb;
     end
 
     sources_no_gaps();
-    sink_ready_pct = 100;
+    sink_ready_percent = 100;
     case_apb_reset_during_copy(0, 14, 1);
 
     case_write_after_presetn();
@@ -1946,7 +1936,7 @@ module pool_hmr_tb;
       cfg = random_config(4'($urandom_range(15, 1)));
       configure(cfg);
       sources_random_gaps(40);
-      sink_ready_pct = 40 + $urandom_range(60);
+      sink_ready_percent = 40 + $urandom_range(60);
       for (int p = 0; p < 3; p++)
         send_random_set(cfg.head_enable);
       wait_core(500 + $urandom_range(8000));
@@ -1968,7 +1958,7 @@ module pool_hmr_tb;
 
     note("both resets in each cycle of an update handshake");
     sources_no_gaps();
-    sink_ready_pct = 100;
+    sink_ready_percent = 100;
     for (int k = 0; k < 30; k++) begin
       longint mark;
       cfg = random_config(4'hF);
@@ -2014,7 +2004,7 @@ module pool_hmr_tb;
       configure(cfg);
       note($sformatf("backpressure phase %0d: ready %0d%%, bursts %0d, %s", phase, ready[phase], burst[phase],
                      config_text(cfg)));
-      sink_ready_pct = ready[phase];
+      sink_ready_percent = ready[phase];
       sink_burst = burst[phase];
       sources_random_gaps(80);
       for (int p = 0; p < (phase == 1 ? 2 : 4); p++)
@@ -2038,12 +2028,12 @@ module pool_hmr_tb;
       if (narrow[h]) begin
         s = plain_shape(256, first_column * 256 + h * 17, (columns * 256) / 256);
         s.jitter = 40;
-        s.displace_pct = 20;
+        s.displace_percent = 20;
         s.displace_max = 3;
         s.z_start = 100 * h;
         s.z_walk = 500;
-        s.q_low = 0;
-        s.q_high = 255;
+        s.quality_low = 0;
+        s.quality_high = 255;
       end else
         s = dense_shape(h);
       build_profile(s, beats);
@@ -2080,7 +2070,7 @@ module pool_hmr_tb;
     settle("contention streaming");
 
     note("contention with backpressure");
-    sink_ready_pct = 60;
+    sink_ready_percent = 60;
     sources_random_gaps(10);
     for (int p = 0; p < 4; p++)
       send_narrow_set(300 + 300 * p, 64, 4'b1001);
@@ -2146,7 +2136,6 @@ module pool_hmr_tb;
     core_clock_run = 0;
     reg_write(ADDR_GAIN, 32'h0001_2345);
     reg_write(ADDR_CTRL, 32'h1);
-    apb_dirty = 0;
     status_wait((1 << STATUS_UPDATE_PENDING) | (1 << STATUS_CONFIG_DIRTY), 1 << STATUS_UPDATE_PENDING, 10,
                 "update pending");
     foreach (config_addresses[i]) begin
@@ -2190,7 +2179,6 @@ module pool_hmr_tb;
     cfg = random_config(4'hF);
     write_config(cfg);
     reg_write(ADDR_CTRL, 32'h3);
-    apb_dirty = 0;
     candidates.delete();
     candidates.push_back(cfg);
     status_wait((1 << STATUS_UPDATE_PENDING) | (1 << STATUS_SNAPSHOT_PENDING) | (1 << STATUS_SNAPSHOT_VALID),
@@ -2499,11 +2487,10 @@ module pool_hmr_tb;
     core_edges_after_release = 0;
     apb_edges_in_reset = 0;
     for (int h = 0; h < 4; h++) begin
-      source_accepted[h] = 0;
       source_pause[h] = 0;
       source_valid[h] = 0;
       source_fire[h] = 0;
-      source_gap_pct[h] = 0;
+      source_gap_percent[h] = 0;
     end
     errors = 0;
     core_cycle = 0;
