@@ -134,15 +134,12 @@ check "halos and keep-outs" {
     }
     must {$halo ne ""} "$role has no halo"
     set up [dict get $pins_up $role]
-    set want [dict create west 20 east 20 south [expr {$up ? 20 : 10}] north [expr {$up ? 10 : 20}]]
-    set have [dict create \
-      west [microns [expr {[$box xMin] - [$halo xMin]}]] east [microns [expr {[$halo xMax] - [$box xMax]}]] \
-      south [microns [expr {[$box yMin] - [$halo yMin]}]] north [microns [expr {[$halo yMax] - [$box yMax]}]]]
-    set limit [dict create west [$core xMin] east [$core xMax] south [$core yMin] north [$core yMax]]
-    foreach side {west east south north} {
-      set edge [dict get [dict create west [$halo xMin] east [$halo xMax] south [$halo yMin] north [$halo yMax]] $side]
-      must {[dict get $have $side] >= [dict get $want $side] - 0.01 || $edge == [dict get $limit $side]} \
-        "$role halo is [dict get $have $side] um on the $side"
+    foreach {side depth want clipped} [list \
+      west [expr {[$box xMin] - [$halo xMin]}] 20 [expr {[$halo xMin] == [$core xMin]}] \
+      east [expr {[$halo xMax] - [$box xMax]}] 20 [expr {[$halo xMax] == [$core xMax]}] \
+      south [expr {[$box yMin] - [$halo yMin]}] [expr {$up ? 20 : 10}] [expr {[$halo yMin] == [$core yMin]}] \
+      north [expr {[$halo yMax] - [$box yMax]}] [expr {$up ? 10 : 20}] [expr {[$halo yMax] == [$core yMax]}]] {
+      must {[microns $depth] >= $want || $clipped} "$role halo is [microns $depth] um on the $side"
     }
     set cut [list [expr {[$box xMin] - 20 * $dbu}] [expr {[$box yMin] - 10 * $dbu}] \
       [expr {[$box xMax] + 20 * $dbu}] [expr {[$box yMax] + 10 * $dbu}]]
@@ -153,7 +150,7 @@ check "halos and keep-outs" {
     }
     incr kept
   }
-  format "%d halos, no rows inside" $kept
+  format "%d halos of 20 um, 10 um on the pin edge; rows cut back around every strip" $kept
 }
 
 # pins
