@@ -175,6 +175,10 @@ module pool_hmr_tb;
   int model_lines;
   int model_profiles;
   longint model_nodata;
+  config_t last_match_config;
+  logic [3:0] heads_off;
+  bit debug_lines;
+  longint columns_with_data;
 
   // Reset tracking
 
@@ -354,11 +358,6 @@ module pool_hmr_tb;
 
   // Scoreboard
 
-  config_t last_match_config;
-  logic [3:0] heads_off;
-  bit debug_lines;
-  longint columns_with_data;
-
   function automatic void judge_line();
     profile_c chosen [4];
     line_result expected;
@@ -435,8 +434,7 @@ module pool_hmr_tb;
       if (last_line[g] !== NO_DATA)
         columns_with_data++;
     if (debug_lines)
-      note($sformatf("line %0d matched candidate %0d of %0d, gain0 %h", lines_received, match, candidates.size(),
-                     candidates.size() > 0 ? candidates[0].gain[0] : 18'h0));
+      note($sformatf("line %0d matched configuration %0d of %0d", lines_received, match, candidates.size()));
     lines_received++;
     model_lines++;
     model_profiles++;
@@ -516,7 +514,6 @@ module pool_hmr_tb;
     a = {address[11:2], 2'b00};
     return (a >= ADDR_HEAD_ENABLE && a <= ADDR_PRIORITY) || (a >= ADDR_GAIN && a <= ADDR_OFFSET + 24);
   endfunction
-
 
   initial begin : apb_server
     apb_request_t request;
@@ -747,18 +744,16 @@ module pool_hmr_tb;
   initial begin : check_counters_server
     forever begin
       wait (check_counters_calls > check_counters_done);
-      begin
-        snapshot();
-        for (int h = 0; h < 4; h++) begin
-          reg_check(12'(ADDR_DROP_DISPLACED + 4 * h), {16'h0, 16'(heads[h].drop_displaced)});
-          reg_check(12'(ADDR_DROP_OVERFLOW + 4 * h), {16'h0, 16'(heads[h].drop_overflow)});
-        end
-        reg_check(ADDR_PROFILES, {16'h0, 16'(model_profiles)});
-        reg_check(ADDR_LINES, {16'h0, 16'(model_lines)});
-        reg_check(ADDR_NODATA_COLUMNS, 32'(model_nodata));
-        note($sformatf("counters checked (%s): lines %0d nodata %0d", check_counters_where, model_lines,
-                       model_nodata));
+      snapshot();
+      for (int h = 0; h < 4; h++) begin
+        reg_check(12'(ADDR_DROP_DISPLACED + 4 * h), {16'h0, 16'(heads[h].drop_displaced)});
+        reg_check(12'(ADDR_DROP_OVERFLOW + 4 * h), {16'h0, 16'(heads[h].drop_overflow)});
       end
+      reg_check(ADDR_PROFILES, {16'h0, 16'(model_profiles)});
+      reg_check(ADDR_LINES, {16'h0, 16'(model_lines)});
+      reg_check(ADDR_NODATA_COLUMNS, 32'(model_nodata));
+      note($sformatf("counters checked (%s): lines %0d nodata %0d", check_counters_where, model_lines,
+                     model_nodata));
       check_counters_done++;
     end
   end
