@@ -20,6 +20,46 @@ sdc = ["flow/pool_hmr.sdc"]
 name = "shift"
 sdc = ["flow/pool_hmr.sdc"]
 
+# Budgets for the ports and modes that the locked limits leave open. Clock, reset and test pins
+# are driven like every other input. In shift the functional ports keep their functional
+# delays, and in func the scan ports keep 40% of their clock, as in shift.
+[[timing.port]]
+name = ["clk_core", "pclk", "rst_core_n", "presetn", "test_mode", "scan_en"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["head*"]
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["line_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
