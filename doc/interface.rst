@@ -90,7 +90,8 @@ that is not in the map, and a write to a read-only register, end with
 ===== ===================== ===================================================
 bit   field                 meaning
 ===== ===================== ===================================================
-0     ``UPDATE_PENDING``    a copy is requested and not yet acknowledged
+0     ``UPDATE_PENDING``    a copy is requested and not yet acknowledged, or an
+                            automatic copy is owed while the core runs
 1     ``SNAPSHOT_PENDING``  a snapshot is requested and not yet acknowledged
 2     ``CORE_RESET``        the APB side sees ``rst_core_n`` low
 3     ``CONFIG_DIRTY``      a configuration register was written since the last
@@ -172,8 +173,10 @@ case                                             outcome
                                                  profile boundary, all on the same profile
 ``rst_core_n`` during a line transfer            the line is not completed, no ``line_tlast``
 ``presetn`` low                                  ``apb_pready`` low
-first two ``pclk`` cycles after ``presetn``      ``CORE_RESET`` reads 1, so a counter read or
-                                                 ``SNAPSHOT`` there ends with ``apb_pslverr``
+first two ``pclk`` cycles after ``presetn``      ``CORE_RESET`` reads 0 and the automatic copy
+                                                 is owed, so a configuration write ends with
+                                                 ``apb_pslverr``; a core still in reset shows in
+                                                 ``CORE_RESET`` from the third cycle
 ``presetn`` during an update or snapshot         the core drops its acknowledge; the copy
                                                  repeats with reset values after release
 ================================================ ==============================================

@@ -47,7 +47,9 @@ module apb_regs #(
   logic loaded_seen;
   logic idle_seen;
 
-  sync_2ff #(.RESET_VALUE(1'b0)) u_core_reset_sync (
+  // Resets to "running", so an automatic copy after presetn is owed from the first cycle and a
+  // configuration write cannot slip in ahead of it. A core that really is in reset shows two cycles later.
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_reset_sync (
     .clk   (pclk),
     .rst_n (presetn_n),
     .d     (rst_core_pin),
@@ -127,6 +129,7 @@ module apb_regs #(
   logic update_pending;
   logic snap_pending;
   logic snap_valid;
+  logic copy_owed;
 
   // access checks
   logic counter_readable;
@@ -137,7 +140,7 @@ module apb_regs #(
 
   assign access_error = !(id_hit || ctrl_hit || status_hit || cfg_hit || counter_hit)
                      || (pwrite && (id_hit || status_hit || counter_hit))
-                     || (pwrite && cfg_hit && update_pending)
+                     || (pwrite && cfg_hit && copy_owed)
                      || (pwrite && ctrl_hit && pwdata[1] && !core_running);
 
   assign read_ok = !pwrite && !access_error && (!counter_hit || counter_readable);
@@ -241,7 +244,7 @@ module apb_regs #(
   logic [31:0] counter_view [16];
 
   assign status_value = {25'd0, snap_valid, idle_seen, loaded_seen, dirty, !core_running, snap_pending,
-                         update_pending};
+                         copy_owed};
 
   assign register_view[0] = ID_VALUE;
   assign register_view[1] = 32'd0;
@@ -346,6 +349,9 @@ module apb_regs #(
   assign cfg_write_busy = (|cfg_strobe) || (start && pwrite && cfg_hit);
   assign auto_copy = copy_needed && !dirty && !cfg_write_busy;
   assign cfg_done = cfg_req && cfg_ack_seen;
+
+  // a copy is owed once it is requested, or automatically while the core runs
+  assign copy_owed = update_pending || (copy_needed && !dirty && core_running);
 
   always_ff @(posedge pclk or negedge presetn_n) begin
     if (!presetn_n) begin
