@@ -1,7 +1,7 @@
 // Pool-HMR top: four head paths, merge, walker, interpolation, line buffer and stream output in clk_core,
 // register file in pclk
 module pool_hmr #(
-  parameter int SORT_WINDOW_DEPTH = 12
+  parameter int SORT_WINDOW_DEPTH = 8
 ) (
   // Each raw reset pin also reaches the other domain through a two-flop synchronizer.
   /* verilator lint_off SYNCASYNCNET */

@@ -1419,7 +1419,8 @@ module pool_hmr_tb;
       beats.delete(10);
       beats.insert(10 + window_depth, moved);
       moves = 0;
-      for (int i = 30; i + window_depth + 1 < 240; i += 25) begin
+      // a moved point must land before the closing beat, index 239
+      for (int i = 30; i + window_depth + 1 < 239; i += 25) begin
         moves++;
         moved = beats[i];
         beats.delete(i);
