@@ -314,17 +314,28 @@ Sizes
 ======================= ======== ==========================================
 item                    value    reason
 ======================= ======== ==========================================
-``SORT_WINDOW_DEPTH``   12       area; set from the first synthesis within
-                                 8 to 16 (see the run records)
+``SORT_WINDOW_DEPTH``   8        area; the depth within 8 to 16 nearest the
+                                 planned 31,000 cells at the first synthesis
 prefetch FIFO           4        three reads in flight plus the one consumed
 output FIFO             4 words  three reads in flight plus the one popped
 point count             9 bits   0 to 256
 column counter          11 bits  0 to 2,047
 ======================= ======== ==========================================
 
-The planned size is about 27,000 cells before scan and buffering with about
-5,400 flops. The first synthesis counts them, and the window depth is then set
-to come nearest 31,000 cells.
+The first synthesis (slow corner, flat, area-oriented mapping) counted the
+standard cells at each window depth, SRAMs apart:
+
+===== ================ ================ ====== ===========
+W     cells            without buffers  flops  clock gates
+===== ================ ================ ====== ===========
+8     36,614           29,257           5,535  74
+12    43,055           34,181           6,255  90
+16    49,584           39,541           6,975  106
+===== ================ ================ ====== ===========
+
+Depth 8 comes nearest the planned 31,000 cells, so the window is 8 entries.
+A point displaced by up to 8 places is then kept. The logic without buffers
+takes 476,637 um2 at depth 8, and scan replacement adds about 14 um2 a flop.
 
 
 Floorplan
