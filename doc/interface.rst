@@ -41,7 +41,8 @@ port                      dir   width   clock       function
 Both streams follow AXI4-Stream: a beat moves at a rising edge where
 ``tvalid`` and ``tready`` are both high. The block never lowers
 ``line_tvalid`` or changes ``line_tdata`` and ``line_tlast`` while a beat
-waits. The head ports accept a beat whenever ``tready`` is high, and a head
+waits, and ``line_tlast`` is low whenever ``line_tvalid`` is low. The head
+ports accept a beat whenever ``tready`` is high, and a head
 source may hold ``tvalid`` high with ``tready`` low as long as it likes.
 
 

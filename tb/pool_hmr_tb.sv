@@ -307,6 +307,8 @@ module pool_hmr_tb;
         if (line_tvalid !== 1'b0)
           fail("line_tvalid high in or just after core reset");
       end
+      if (line_tvalid !== 1'b1 && line_tlast !== 1'b0)
+        fail("line_tlast high without line_tvalid");
       if (scan_out !== 8'h00)
         fail("scan_out not 0 in function mode");
       for (int h = 0; h < 4; h++)
