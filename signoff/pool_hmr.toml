@@ -67,8 +67,107 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
+# crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "presetn"]
+reason = "test_mode passes both reset pins straight to every flop's reset, so the tester drives them directly and holds them still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "rst_core_n asserts clk_core's reset at once and is released through two flops in clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "presetn asserts pclk's reset at once and is released through two flops in pclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_core_regs.u_presetn_sync.stage1"]
+reason = "clk_core sees the APB reset pin through a two-flop synchronizer, which clears a pending handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_apb_regs.u_core_reset_sync.stage1"]
+reason = "pclk sees the core reset pin through a two-flop synchronizer, which abandons a pending update or snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_apb_regs.snap_req"]
+to = ["u_core_regs.u_cfg_req_sync.stage1", "u_core_regs.u_snap_req_sync.stage1"]
+reason = "update and snapshot requests are levels of four-phase handshakes, synchronized in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.cfg_ack", "u_core_regs.snap_ack", "u_core_regs.status_loaded", "u_core_regs.status_idle"]
+to = ["u_apb_regs.u_cfg_ack_sync.stage1", "u_apb_regs.u_snap_ack_sync.stage1", "u_apb_regs.u_loaded_sync.stage1", "u_apb_regs.u_idle_sync.stage1"]
+reason = "acknowledges and status are registered levels in clk_core, synchronized in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.head_enable", "u_apb_regs.gap_limit", "u_apb_regs.quality_threshold", "u_apb_regs.head_priority", "u_apb_regs.g_head[*].gain", "u_apb_regs.g_head[*].offset"]
+to = ["u_core_regs.shadow*"]
+reason = "the configuration words stay still while the request is high; the shadow bank's clock gate opens only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snap_bank"]
+to = ["u_apb_regs.prdata"]
+reason = "the snapshot bank stays still between snapshots, and a counter read completes only with no snapshot pending and after the acknowledge has passed its synchronizer"
+
 # own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/four_state_ready_unreset.patch"
 command = "scripts/four_state.sh"
 says = "FOUR-STATE FAIL"
+
+# Faults of the own checks: each patch adds a script that damages the final results in the copy,
+# and the build runs it.
+[[fault]]
+patch = "tests/faults/scan_enable_from_input.patch"
+build = "openroad -exit -no_init tests/faults/scan_enable_from_input.tcl"
+command = "scripts/scan_shift.sh"
+says = "FAIL  scan shift: chain 3 does not return its pattern"
+
+[[fault]]
+patch = "tests/faults/latency_extra_register.patch"
+build = "openroad -exit -no_init tests/faults/latency_extra_register.tcl"
+command = "python3 scripts/latency.py"
+says = "FAIL  latency: the write pins are reached at levels"
+
+[[fault]]
+patch = "tests/faults/stage_late_launch.patch"
+build = "cat tests/faults/stage_late_launch.sdc >> flow/pool_hmr.sdc"
+command = "scripts/stage_balance.sh"
+says = "FAIL  stage balance: spread"
+
+[[fault]]
+patch = "tests/faults/fanout_extra_sinks.patch"
+build = "openroad -exit -no_init tests/faults/fanout_extra_sinks.tcl"
+command = "python3 scripts/fanout_sinks.py"
+says = "FAIL  fanout: "
+
+[[fault]]
+patch = "tests/faults/signal_on_topmetal1.patch"
+build = "openroad -exit -no_init tests/faults/signal_on_topmetal1.tcl"
+command = "scripts/layout_check.sh"
+says = "FAIL  routed layers: 1 signal nets reach above Metal5"
+needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/2_floorplan.odb", "build/orfs/results/ihp-sg13g2/pool_hmr/base/1_synth.odb"]
+
+[[fault]]
+patch = "tests/faults/topmetal2_in_gds.patch"
+build = "${PYTHON_EXE:-python3} tests/faults/topmetal2_in_gds.py"
+command = "scripts/layout_check.sh"
+says = "FAIL  gds layers: shapes on TopMetal2"
+needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/2_floorplan.odb", "build/orfs/results/ihp-sg13g2/pool_hmr/base/1_synth.odb"]
