@@ -30,6 +30,8 @@ def main(odb):
     counts.sort(reverse=True)
     over = [(count, flop) for count, flop in counts if count > LIMIT]
     worst_count, worst_flop = counts[0]
+    for count, flop in over:
+        print(f"      {count:4d}  {flop}")
     if over:
         listed = ", ".join(f"{flop} {count}" for count, flop in over[:5])
         gate_netlist.fail(CHECK, f"{len(over)} flops drive more than {LIMIT} sinks, the worst {listed}")
