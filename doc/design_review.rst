@@ -113,14 +113,14 @@ second review of the plan.
      - A disabled head holds ``tready`` low and clears its ingress, window,
        halves and pointers. The interface states the profile its source must
        restart on.
-     - ``disable``
+     - ``review``, ``disable``
    * - 14
      - After a core reset the automatic copy can load a configuration that
        software has only half written (new gain, old offset).
      - medium
      - A dirty flag, set by every configuration write and cleared by
        ``UPDATE``, holds back the automatic copy.
-     - ``resets_core``
+     - ``review``, ``resets_core``
    * - 15
      - ``presetn`` falling just before the copy edge lets the shadow registers
        capture a mixture of old, reset and metastable bits, and the walker may
@@ -129,7 +129,7 @@ second review of the plan.
      - After each copy the core waits four cycles and discards the copy if it
        sees the APB domain in reset. Counter reads carry three wait states and
        fail if the core reset is seen during them.
-     - ``resets_both``
+     - ``review``, ``resets_apb``, ``resets_both``, ``apb``
    * - 16
      - A core reset in mid-traffic leaves one head a profile behind the
        others for good, since beats carry no profile number, and the
@@ -138,4 +138,4 @@ second review of the plan.
      - The interface requires the head sources and the frame assembly to be
        reset with ``rst_core_n`` and all sources to restart on the same
        profile. The design is unchanged.
-     - ``resets_core``
+     - ``review``, ``resets_core``
