@@ -48,3 +48,19 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# clock tree
+# The library's fanout limit of 8 holds for clock nets too: leaves of 8 sinks and buffers along the root.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Repair runs in post_cts.tcl, after the SRAM clocks are hung and the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POOL_HMR_SDC = $(FLOW_DIR)/pool_hmr.sdc
+export SRAM_CLOCK_LEAD = 0.6
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
