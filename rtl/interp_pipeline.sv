@@ -77,37 +77,36 @@ module interp_pipeline (
   end
 
   // Stage 0: priority select
-  logic [3:0]  position_hit;
-  logic [3:0]  position_first;
-  logic [3:0]  head_select;
-  logic [1:0]  head_index;
-  logic [19:0] select_x0;
-  logic [19:0] select_x1;
-  logic [15:0] select_z0;
-  logic [15:0] select_z1;
+  // The order only changes with the configuration, so we turn it into the set of heads named ahead of
+  // each head's first position; the live path is then the pair check and one gate level per head.
+  logic [3:0]      named;
+  logic [3:0]      named_before;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      head_select;
+  logic [1:0]      head_index;
+  logic [19:0]     select_x0;
+  logic [19:0]     select_x1;
+  logic [15:0]     select_z0;
+  logic [15:0]     select_z1;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      position_hit[i] = pair_valid[cfg_priority[2*i +: 2]];
-    end
-
-    position_first[0] = position_hit[0];
-    position_first[1] = position_hit[1] && !position_hit[0];
-    position_first[2] = position_hit[2] && !position_hit[1] && !position_hit[0];
-    position_first[3] = position_hit[3] && !position_hit[2] && !position_hit[1] && !position_hit[0];
-
-    head_select = '0;
-    head_index = '0;
+    named = '0;
+    named_before = '0;
+    ahead = '0;
     for (int i = 0; i < 4; i++) begin
       for (int h = 0; h < 4; h++) begin
-        if (position_first[i] && cfg_priority[2*i +: 2] == 2'(h)) begin
-          head_select[h] = 1'b1;
+        if (cfg_priority[2*i +: 2] == 2'(h) && !named[h]) begin
+          ahead[h] = named_before;
+          named[h] = 1'b1;
         end
       end
-      if (position_first[i]) begin
-        head_index = head_index | cfg_priority[2*i +: 2];
-      end
+      named_before = named;
     end
+
+    for (int h = 0; h < 4; h++) begin
+      head_select[h] = pair_valid[h] && named[h] && !(|(pair_valid & ahead[h]));
+    end
+    head_index = {head_select[3] || head_select[2], head_select[3] || head_select[1]};
 
     select_x0 = '0;
     select_x1 = '0;
@@ -136,7 +135,7 @@ module interp_pipeline (
       stage0_nodata <= 1'b1;
     end else begin
       stage0_valid <= column_valid;
-      stage0_nodata <= !(|position_hit);
+      stage0_nodata <= !(|(pair_valid & named));
     end
   end
 
@@ -382,7 +381,7 @@ module interp_pipeline (
     stage7_z0 <= stage6_z0;
   end
 
-  // Stage 8: dz * q + 4096 z0 reduced to carry-save form
+  // Stage 8: dz * q + 4096 z0 reduced to carry-save form, and its low ten bits resolved
   // Signed rows enter with the sign bit inverted; PRODUCT_CONSTANT takes the correction.
   logic [13:0][29:0] product_rows;
   logic [9:0][29:0]  product_level1;
@@ -424,11 +423,17 @@ module interp_pipeline (
 
   assign product_level6 = compress30(product_level5[0], product_level5[1], product_level5[2]);
 
+  logic [10:0] product_low;
+
+  assign product_low = {1'b0, product_level6[0][9:0]} + {1'b0, product_level6[1][9:0]};
+
   logic        stage8_valid;
   logic        stage8_nodata;
   logic [1:0]  stage8_head;
-  logic [29:0] stage8_sum;
-  logic [29:0] stage8_carry;
+  logic [9:0]  stage8_low;
+  logic        stage8_low_carry;
+  logic [19:0] stage8_sum;
+  logic [19:0] stage8_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,8 +447,10 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage8_head <= stage7_head;
-    stage8_sum <= product_level6[0];
-    stage8_carry <= product_level6[1];
+    stage8_low <= product_low[9:0];
+    stage8_low_carry <= product_low[10];
+    stage8_sum <= product_level6[0][29:10];
+    stage8_carry <= product_level6[1][29:10];
   end
 
   // Stage 9: zq carry propagation, the head's gain and offset
@@ -467,6 +474,10 @@ module interp_pipeline (
     end
   end
 
+  logic [20:0] product_high;
+
+  assign product_high = {stage8_sum, 1'b1} + {stage8_carry, stage8_low_carry};
+
   logic        stage9_valid;
   logic        stage9_nodata;
   logic [29:0] stage9_product;
@@ -486,14 +497,14 @@ module interp_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    stage9_product <= stage8_sum + stage8_carry;
+    stage9_product <= {product_high[20:1], stage8_low};
     stage9_negate <= digit_negate;
     stage9_single <= digit_single;
     stage9_double <= digit_double;
     stage9_offset <= cfg_offset[16*stage8_head +: 16];
   end
 
-  // Stage 10: zq G + 2^28 O + 2^27 reduced to carry-save form
+  // Stage 10: zq G + 2^28 O + 2^27 reduced to carry-save form, and its bits 31:0 resolved
   // Each digit row enters with its sign bit inverted and its negate bit in the next row's free low
   // bits; the top row's sign weight falls off bit 47 and needs no correction.
   logic [30:0]       digit_magnitude [10];
@@ -538,10 +549,16 @@ module interp_pipeline (
 
   assign scale_level5 = compress48(scale_level4[0], scale_level4[1], scale_level4[2]);
 
+  logic [32:0] low_sum;
+
+  assign low_sum = {1'b0, scale_level5[0][31:0]} + {1'b0, scale_level5[1][31:0]};
+
   logic        stage10_valid;
   logic        stage10_nodata;
-  logic [47:0] stage10_sum;
-  logic [47:0] stage10_carry;
+  logic [3:0]  stage10_low;
+  logic        stage10_low_carry;
+  logic [15:0] stage10_sum;
+  logic [15:0] stage10_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -554,8 +571,10 @@ module interp_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    stage10_sum <= scale_level5[0];
-    stage10_carry <= scale_level5[1];
+    stage10_low <= low_sum[31:28];
+    stage10_low_carry <= low_sum[32];
+    stage10_sum <= scale_level5[0][47:32];
+    stage10_carry <= scale_level5[1][47:32];
   end
 
   // Write position: columns leave in order, so a counter replaces a column carried down the stages
@@ -579,16 +598,16 @@ module interp_pipeline (
     end
   end
 
-  // Stage 11: carry propagation, saturation and the lane drive
-  logic [47:0] scaled;
+  // Stage 11: top of the height, saturation and the lane drive
+  logic [16:0] height_high;
   logic [19:0] height_wide;
   logic        too_high;
   logic        too_low;
   logic [15:0] height;
 
   always_comb begin
-    scaled = stage10_sum + stage10_carry;
-    height_wide = scaled[47:28];
+    height_high = {stage10_sum, 1'b1} + {stage10_carry, stage10_low_carry};
+    height_wide = {height_high[16:1], stage10_low};
     too_high = !height_wide[19] && (|height_wide[18:15]);
     too_low = height_wide[19] && (!(&height_wide[18:15]) || !(|height_wide[14:0]));
 
