@@ -15,7 +15,9 @@ other. Ports and registers are specified in the interface document
 (Pool-HMR interface); this document gives the function, the sizes and their
 derivation, the floorplan, clocking and test.
 
-RTL freeze has not been declared.
+RTL freeze was declared at commit 197cddb. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed with it in the run
+records.
 
 
 Data formats
@@ -197,12 +199,15 @@ Stages are cut by delay. The fullest and emptiest stage may differ by at most
 ======== ==================================================================
 stage    work, ending in register ``stage<N>_*``
 ======== ==================================================================
-0        priority select, bracket and the head's gain and offset
+0        pair checks and priority select (the priority order is decoded
+         from the configuration ahead of time), bracket
 1        numerator 256 g - x0, divisor x1 - x0, z1 - z0
 2 to 7   two quotient bits each, restoring division
-8, 9     (z1 - z0) q + 4096 z0: partial products, then carry propagation
-10       zq G + 2^28 O + 2^27: partial products and the constant folded in
-11       carry propagation, saturation and the lane drive into the SRAM pins
+8        (z1 - z0) q + 4096 z0 as carry-save rows, low 10 bits added
+9        upper 20 bits of zq, gain recoding and offset select
+10       zq G + 2^28 O + 2^27 as carry-save rows, bits 31:0 added
+11       upper 16 bits with the carry, saturation and the lane drive into
+         the SRAM pins
 ======== ==================================================================
 
 A latency of 11 is within the bound of 15. Adding stages would not help the
