@@ -43,9 +43,12 @@ if {$parasitics eq "placement"} {
   if {[catch {open $parasitics} file]} {
     fail "cannot read $parasitics"
   }
-  set head [read $file 200000]
+  set head [read $file 4000]
   close $file
-  if {![regexp {\*D_NET} $head] || ![regexp {\*DIVIDER\s+(\S)} $head -> divider]} {
+  if {![regexp {\*DIVIDER\s+(\S)} $head -> divider]} {
+    fail "$parasitics has no SPEF header"
+  }
+  if {[catch {exec grep -m1 -c {^\*D_NET} $parasitics}]} {
     fail "$parasitics holds no routed net: is the layout routed?"
   }
   sta::set_path_divider $divider
@@ -66,16 +69,36 @@ if {$parasitics ne "placement"} {
   set_propagated_clock [all_clocks]
 }
 
-# Every driven net must carry parasitics, or the arrivals are partly guesses.
+# Every net with a load must carry parasitics, or the arrivals are partly guesses. Unused inputs, unread
+# SRAM outputs and the tree builder's dummy loads drive nothing and need none.
 if {$parasitics ne "placement"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] "\n"]
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> unannotated]} {
     fail "cannot read the parasitic annotation report"
   }
-  if {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics in $parasitics"
+  set loaded {}
+  foreach name [lrange $annotation 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set net {}
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend loaded $name
+    }
+    if {[llength $net] && [llength [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+        [get_ports -quiet -of_objects $net -filter "direction==output"]]]} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] drivers with loads have no parasitics in $parasitics, e.g. [lindex $loaded 0]"
   }
 }
 
