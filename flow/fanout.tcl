@@ -1,36 +1,56 @@
 # Register cloning on the placed netlist, before the scan chains are stitched.
 # A flop is cloned when its placed fanout costs slack (more than the library's 8 sinks and a negative
-# setup slack at Q), or when it drives more than 24 sinks whatever its slack. Sinks are counted through
-# buffers; a buffer that alone feeds more sinks than one clone may drive is taken out, so its loads can
-# be shared. Flops that drive asynchronous resets (the reset synchronizers) are left alone.
+# setup slack at Q), or when it drives more than 23 sinks whatever its slack, which leaves room for the
+# scan input that stitching adds (24 at most after routing). Sinks are counted through buffers and
+# inverters. A cloned flop's buffer and inverter tree is taken apart: each clone drives its share of
+# the true sinks directly, and its share of the inverted sinks through one inverter of its own.
+# Flops that drive asynchronous resets (the reset synchronizers) are left alone.
 
 set block [ord::get_db_block]
-set fanout_limit 24
+set fanout_limit 23
 set slack_fanout 8
 
-proc is_buffer {inst} {
-  return [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+  return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
 }
 
-# Sinks behind one load pin, through buffers.
-proc sink_count {iterm} {
-  set inst [$iterm getInst]
-  if {![is_buffer $inst]} {
-    return 1
+proc is_inverter {inst} {
+  return [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_inverter]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
   }
-  set count 0
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+  return "NULL"
+}
+
+# Final loads of a net through buffers and inverters, as {iterm parity x y}; repeaters go to the
+# global list ::fanout_tree so that they can be removed.
+proc leaves {net parity} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
       continue
     }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        incr count [sink_count $load]
-      }
+    set inst [$load getInst]
+    if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+      lappend ::fanout_tree $inst
+      lappend found {*}[leaves [output_net $inst] [expr {$parity ^ [is_inverter $inst]}]]
+    } else {
+      lassign [$inst getLocation] x y
+      lappend found [list $load $parity $x $y]
     }
-    incr count [llength [[$output getNet] getBTerms]]
   }
-  return $count
+  return $found
+}
+
+proc sink_total {net} {
+  set ::fanout_tree {}
+  return [expr {[llength [leaves $net 0]] + [llength [$net getBTerms]]}]
 }
 
 proc drives_reset {net} {
@@ -42,13 +62,9 @@ proc drives_reset {net} {
   return 0
 }
 
-# Splits loads {iterm weight x y} by the median of the wider side until each group has at most limit sinks.
+# Splits loads {iterm parity x y} by the median of the wider side until each group has at most limit.
 proc split_loads {loads limit} {
-  set total 0
-  foreach load $loads {
-    incr total [lindex $load 1]
-  }
-  if {$total <= $limit || [llength $loads] < 2} {
+  if {[llength $loads] <= $limit} {
     return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 2}]
@@ -61,32 +77,14 @@ proc split_loads {loads limit} {
     [split_loads [lrange $sorted $half end] $limit]]
 }
 
-# Takes out the buffers behind Q that alone feed more than limit sinks.
-proc open_heavy_buffers {flop limit} {
-  while {1} {
-    set heavy {}
-    foreach load [[[$flop findITerm Q] getNet] getITerms] {
-      if {[$load isInputSignal] && [is_buffer [$load getInst]] && [sink_count $load] > $limit} {
-        lappend heavy {*}[get_cells [[$load getInst] getName]]
-      }
-    }
-    if {![llength $heavy]} {
-      return
-    }
-    remove_buffers {*}$heavy
+proc centre {group} {
+  set x 0
+  set y 0
+  foreach load $group {
+    incr x [lindex $load 2]
+    incr y [lindex $load 3]
   }
-}
-
-# Loads of Q as {iterm sinks x y}.
-proc load_units {flop} {
-  set units {}
-  foreach load [[[$flop findITerm Q] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lassign [[$load getInst] getLocation] x y
-      lappend units [list $load [sink_count $load] $x $y]
-    }
-  }
-  return $units
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
 # candidates
@@ -99,12 +97,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [drives_reset $net] || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set sinks 0
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      incr sinks [sink_count $load]
-    }
-  }
+  set sinks [sink_total $net]
   if {$sinks > $fanout_limit} {
     lappend candidates [list $inst $fanout_limit $sinks]
   } elseif {$sinks > $slack_fanout} {
@@ -115,51 +108,87 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffers come out before any clone is made: remove_buffers needs the netlist as the timer knows it.
-foreach candidate $candidates {
-  lassign $candidate inst limit sinks
-  open_heavy_buffers $inst $limit
-}
-
-# Clones: each sits halfway between the original and the centre of its loads, which keeps both the
-# new D branch and the Q net short.
+# Clones: the original keeps the first group; every other group gets a clone. Each driver moves
+# halfway between the original's place and its group's centre, and inverted sinks get an inverter at
+# their group's centre. The old repeaters are then unused and removed; repair_design buffers the new
+# nets where their length needs it.
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_2]
 set clones 0
 set cloned_flops 0
 foreach candidate $candidates {
   lassign $candidate inst limit sinks
-  set groups [split_loads [load_units $inst] $limit]
-  if {[llength $groups] < 2} {
+  set ::fanout_tree {}
+  set q_net [[$inst findITerm Q] getNet]
+  set all [leaves $q_net 0]
+  set tree [lsort -unique $::fanout_tree]
+  set true_loads [lsearch -all -inline -index 1 $all 0]
+  set inverted_loads [lsearch -all -inline -index 1 $all 1]
+  set groups {}
+  if {[llength $true_loads]} {
+    foreach group [split_loads $true_loads $limit] {
+      lappend groups [list 0 $group]
+    }
+  }
+  if {[llength $inverted_loads]} {
+    foreach group [split_loads $inverted_loads $limit] {
+      lappend groups [list 1 $group]
+    }
+  }
+  if {[llength $groups] < 2 && ![llength $tree]} {
     continue
   }
   incr cloned_flops
   set master [$inst getMaster]
+  lassign [$inst getLocation] home_x home_y
   set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$inst getName]_clone$index"
-    set clone [odb::dbInst_create $block $master $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  foreach entry $groups {
+    lassign $entry inverted group
+    lassign [centre $group] group_x group_y
+    if {$index == 0} {
+      set driver $inst
+      set net $q_net
+      $inst setLocation [expr {($home_x + $group_x) / 2}] [expr {($home_y + $group_y) / 2}]
+    } else {
+      set name "[$inst getName]_clone$index"
+      set driver [odb::dbInst_create $block $master $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
       }
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$driver findITerm Q] connect $net
+      $driver setLocation [expr {($home_x + $group_x) / 2}] [expr {($home_y + $group_y) / 2}]
+      $driver setPlacementStatus PLACED
+      incr clones
     }
-    set net [odb::dbNet_create $block "${name}_q"]
-    [$clone findITerm Q] connect $net
-    set x 0
-    set y 0
+    if {$inverted} {
+      set inverter [odb::dbInst_create $block $inverter_master "[$inst getName]_fanout_inv$index"]
+      [$inverter findITerm A] connect $net
+      set net [odb::dbNet_create $block "[$inst getName]_fanout_inv${index}_y"]
+      [$inverter findITerm Y] connect $net
+      $inverter setLocation $group_x $group_y
+      $inverter setPlacementStatus PLACED
+    }
     foreach load $group {
       set iterm [lindex $load 0]
-      $iterm disconnect
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
       $iterm connect $net
-      incr x [lindex $load 2]
-      incr y [lindex $load 3]
     }
-    lassign [$inst getLocation] home_x home_y
-    $clone setLocation [expr {($home_x + $x / [llength $group]) / 2}] [expr {($home_y + $y / [llength $group]) / 2}]
-    $clone setPlacementStatus PLACED
-    incr clones
+    incr index
   }
-  puts [format "Fanout: %-50s %4d sinks, %d clones" [$inst getName] $sinks $index]
+
+  # the old repeaters now drive nothing
+  foreach repeater $tree {
+    set net [output_net $repeater]
+    odb::dbInst_destroy $repeater
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "Fanout: %-50s %4d sinks, %d clones" [$inst getName] $sinks [expr {$index - 1}]]
 }
 puts "Fanout: cloned $cloned_flops flops into $clones clones"
 
@@ -171,12 +200,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$output getNet] eq "NULL" || [drives_reset [$output getNet]]} {
     continue
   }
-  set sinks [llength [[$output getNet] getBTerms]]
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr sinks [sink_count $load]
-    }
-  }
+  set sinks [sink_total [$output getNet]]
   if {$sinks > $largest} {
     set largest $sinks
     set largest_flop [$inst getName]
