@@ -19,7 +19,7 @@ run with 4 threads (``make place WORK_HOME=build/orfs_fanout``):
 figure                          before         after
 =============================== ============== ==============
 flops cloned / clones           48 / 105      153 / 233
-largest fanout after placement  73 (checked)   24 (checked)
+largest fanout (check)          73, routed     24, placed
 placed setup WNS                +0.196 ns      -0.315 ns
 placed setup TNS                0              -8.20 ns
 =============================== ============== ==============
