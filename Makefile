@@ -20,8 +20,11 @@ SDC = flow/pool_hmr.sdc
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram_roles.tcl \
   flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/sram_roles.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pool_hmr/base
 
-.PHONY: all synth floorplan place check-placed ci clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci cts route eco gds signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -56,6 +59,56 @@ $(STAMPS)/placed-report: $(RESULTS)/3_3_place_gp.odb FORCE
 
 $(REPORTS)/3_placed_timing.rpt: $(STAMPS)/placed-report
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_timing
+
+# buffering and detailed placement
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, SRAM clocks ahead of the registers, setup and hold repair
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/clock-tree: $(RESULTS)/3_place.odb FORCE
+	@$(DIGEST) "clock tree" $@ $(STAMPS)/placement $(SDC) $(CTS_SCRIPTS)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/clock-tree
+	$(ORFS) do-cts
+
+# global routing, detailed routing with antenna repair, fill
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/routing: $(RESULTS)/4_cts.odb FORCE
+	@$(DIGEST) routing $@ $(STAMPS)/clock-tree $(ROUTE_SCRIPTS)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/routing
+	$(ORFS) do-5_1_grt
+
+# Global routing stops on overflow by itself; detailed routing also waits for setup within reach.
+ROUTE_SETUP_FLOOR = -0.3
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@python3 -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+	  print(f"global route: setup WNS {slack:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(slack < float(sys.argv[2]))' \
+	  $(LOGS)/5_1_grt.json $(ROUTE_SETUP_FLOOR)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO on the routed database, then the final report and the GDS
+eco: $(RESULTS)/5_4_eco.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+
+# sign-off on the final layout, then the project's own measurements; both run whatever the first gives
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	signoff run signoff/pool_hmr.toml -j 8 || status=$$?; \
+	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
+	if [ -f scripts/own_checks.sh ]; then bash scripts/own_checks.sh || status=1; fi; \
+	exit $$status
 
 # checks on the placed database and the flow's settings
 check-placed: $(RESULTS)/3_3_place_gp.odb
