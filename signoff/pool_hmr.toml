@@ -67,6 +67,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
+# power from the sustained workload run of the bench
+[power]
+workload = "test=workload"
+
 # crossings and asynchronous inputs
 [[crossing]]
 scheme = "other"
