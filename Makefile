@@ -24,7 +24,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pool_hmr/base
 
-.PHONY: all synth floorplan place check-placed ci cts route eco gds signoff clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -114,10 +114,28 @@ signoff: $(RESULTS)/6_final.gds
 check-placed: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed
 
-# CI: the flow through global placement, then the placed checks
-ci: place check-placed
+# CI: sign-off's function checks, the flow through global placement, the placed checks, the early
+# sign-off run and the four-state check
+ci: ci-function place check-placed ci-early four-state
+
+SIGNOFF_CONFIG = signoff/pool_hmr.toml
+
+# sign-off's function checks need only the sources
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function -j $(NUM_CORES)
+
+# constraints in every mode and corner on the placed database
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
+
+four-state:
+	scripts/four_state.sh
 
 clean-flow:
 	rm -rf $(WORK_HOME)
 
 FORCE:
+
+# hand-off views for chip integration, from the final database
+views: $(RESULTS)/6_final.gds
+	scripts/views.sh $(RESULTS)
