@@ -3,4 +3,4 @@
 read_db $::env(IMAGE_DB)
 
 # the picture is drawn by the GUI, which the batch session opens hidden
-gui::show "gui::fit; save_image -resolution 2 $::env(IMAGE_PNG)" false
+gui::show "gui::fit; save_image -resolution 3 $::env(IMAGE_PNG)" false
