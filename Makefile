@@ -21,8 +21,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram
   flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/sram_roles.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl
-LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pool_hmr/base
+ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl
 
 .PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -82,12 +81,8 @@ $(STAMPS)/routing: $(RESULTS)/4_cts.odb FORCE
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/routing
 	$(ORFS) do-5_1_grt
 
-# Global routing stops on overflow by itself; detailed routing also waits for setup within reach.
-ROUTE_SETUP_FLOOR = -0.3
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	@python3 -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
-	  print(f"global route: setup WNS {slack:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(slack < float(sys.argv[2]))' \
-	  $(LOGS)/5_1_grt.json $(ROUTE_SETUP_FLOOR)
+# Global routing stops on overflow by itself, detailed routing on setup out of reach (detail_route.tcl).
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, then the final report and the GDS
