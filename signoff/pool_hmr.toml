@@ -175,3 +175,9 @@ build = "${PYTHON_EXE:-python3} tests/faults/topmetal2_in_gds.py"
 command = "scripts/layout_check.sh"
 says = "FAIL  gds layers: shapes on TopMetal2"
 needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/2_floorplan.odb", "build/orfs/results/ihp-sg13g2/pool_hmr/base/1_synth.odb"]
+
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "head0_tdata[45]", "head0_tdata[46]", "head0_tdata[47]", "head1_tdata[45]", "head1_tdata[46]", "head1_tdata[47]", "head2_tdata[45]", "head2_tdata[46]", "head2_tdata[47]", "head3_tdata[45]", "head3_tdata[46]", "head3_tdata[47]"]
+reason = "APB byte-address bits 1:0 are ignored, no register is wider than 20 bits, and head beat bits 47:45 are reserved"
