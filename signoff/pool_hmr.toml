@@ -69,7 +69,7 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 
 # power from the sustained workload run of the bench
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # crossings and asynchronous inputs
 [[crossing]]
