@@ -37,6 +37,12 @@ equiv, rtl, power and ir were not judged here:
                      named "test=workload,seed=1" (now corrected)
   setup_slack_ns=-0.352  hold_slack_ns=+0.021  wire_length_um=2,086,800
 
+With the workload named right, ``--only power,ir`` on the same database
+passed: 39.2 mW over the sustained workload (19.4 mW of it clock, 5.2 mW the
+SRAMs), and a static drop of 0.95 mV (0.08%) against 3% per rail. The drop is
+fed over all 84 TopMetal1 pin shapes of each rail, so it leaves out the
+chip's own grid above them.
+
 The project's own checks on the same database (``scripts/own_checks.sh``):
 
 ::
