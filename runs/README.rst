@@ -44,3 +44,30 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      -
      -
      -
+   * - ``placement-2.rst``
+     - 7c19a8c
+     - global placement, cloning, scan (W = 8), clean CI run
+     - -0.315
+     - -8.20
+     - -0.63 (no hold repair yet)
+     - not routed
+     - not run
+     - core 2,796,716; cells 528,936
+   * - ``fanout-2.rst``
+     - 7cd7efd
+     - global placement, cloning through inverters
+     - -0.315
+     - -8.20
+     - -0.63
+     - not routed
+     - not run
+     - as above
+   * - ``route-1.rst``
+     - d8f5a8b (fanout script before 7cd7efd)
+     - routed, ECO, GDS; sign-off timing, layout and logic groups
+     - -0.352 (sign-off), +0.096 (flow)
+     - -5.13 (sign-off, 28 endpoints)
+     - +0.021
+     - none
+     - router 0; KLayout DRC not run
+     - cells 731,131 (no fill), die 2,869,850
