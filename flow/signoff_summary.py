@@ -5,10 +5,10 @@ import sys
 
 report = json.load(open(sys.argv[1]))
 checks = report["checks"]
-failed = {name: check for name, check in checks.items() if check["status"] == "fail"}
+failed = {name: check for name, check in checks.items() if check["status"] in ("fail", "error")}
 print(f"sign-off {report['verdict']}: {len(checks)} checks run, {len(failed)} failed")
 for name, check in failed.items():
-    items = [item for item in check.get("items", []) if item["status"] == "fail"]
+    items = [item for item in check.get("items", []) if item["status"] in ("fail", "error")]
     print(f"  {name}: {len(items)} failing items")
     for item in items[:4]:
         print(f"    {item['name']}: {item['text'][:160]}")
