@@ -71,3 +71,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - router 0; KLayout DRC not run
      - cells 731,131 (no fill), die 2,869,850
+   * - ``route-2.rst``
+     - 8e4380f
+     - routed, ECO, GDS, whole sign-off (FAIL) and own checks
+     - -0.488 (sign-off), +0.040 (flow)
+     - -12.92 (sign-off, 65 endpoints)
+     - -0.119 (fast, 1 endpoint)
+     - none
+     - 0 (router and KLayout)
+     - std cells 751,951, die 2,870,497

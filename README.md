@@ -10,7 +10,7 @@ line output. Configuration and counters sit behind APB. The block is one
 flat hard macro on IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Routed Pool-HMR, first pass](runs/route-1.png)
+![Routed Pool-HMR](runs/route-2.png)
 
 The design is **not signed off**. See Status below.
 
@@ -24,21 +24,21 @@ Figures name the run record in `runs/` and the commit that made them.
 | throughput, cycles per profile (1,024 points onto 2,048 columns) | at most 3,200 | 3,079 | workload run; CI run at 7c19a8c |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | `runs/bench-1.rst` |
 | coverage | 90% of lines and branches | 100% and 100% | `runs/bench-1.rst` |
-| latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed | `runs/route-1.rst` |
+| latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed | `runs/route-2.rst` |
 | standard cells (planned about 31,000) | nearest, depth 8 to 16 | 28,876 without buffers (36,182 with), depth 8 | `runs/placement-2.rst` |
 | clk_core setup, slow corner, placed | no worse than -0.42 ns | -0.315 ns, TNS -8.2 ns | `runs/placement-2.rst`, 7c19a8c |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup -0.352 ns (func, slow), hold +0.021 ns | `runs/route-1.rst` |
-| slew, capacitance, clock-pin slew | Liberty, SDC, 150 ps | 31 slew and 22 capacitance misses; clock pins up to 309 ps | `runs/route-1.rst` |
-| interpolation stage spread, routed | at most 2.08 ns | 3.25 ns | `runs/route-1.rst` |
-| fanout after routing | at most 24 sinks a functional flop | 73 (134 flops over); 24 at placement with the later fix | `runs/route-1.rst`, `runs/fanout-2.rst` |
-| static IR drop | within 3% per rail | 0.08% (fed at the TopMetal1 pins) | `runs/route-1.rst` |
-| power, sustained workload | recorded | 39.2 mW | `runs/route-1.rst` |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup -0.488 ns (func, slow), hold -0.119 ns (fast, one endpoint) | `runs/route-2.rst`, 8e4380f |
+| slew, capacitance, clock-pin slew | Liberty, SDC, 150 ps | 4 slew, 12 capacitance, 1 fanout miss; clock pins up to 286 ps | `runs/route-2.rst` |
+| interpolation stage spread, routed | at most 2.08 ns | 2.79 ns | `runs/route-2.rst` |
+| fanout after routing | at most 24 sinks a functional flop | 24 | `runs/route-2.rst` |
+| static IR drop | within 3% per rail | 0.07% (fed at the TopMetal1 pins) | `runs/route-2.rst` |
+| power, sustained workload | recorded | 44.1 mW | `runs/route-2.rst` |
 | outline | near 1.6:1 at 52% starting utilization | core 2,113.9 x 1,323.0 um, 1.598, 53.1% | `runs/placement-2.rst` |
-| layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS | `runs/route-1.rst` |
-| scan | eight chains, seven clk_core and one pclk | 760 to 761 flops each, 247 on pclk; shift simulation passes | `runs/route-1.rst` |
-| router DRC and antennas | none | none | `runs/route-1.rst` |
-| DRC, LVS, gate-level simulation, equivalence | pass | not run yet | |
-| sign-off at every corner and mode | SIGNOFF PASS | not reached | |
+| layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS | `runs/route-2.rst` |
+| scan | eight chains, seven clk_core and one pclk | 781 to 782 flops each, 247 on pclk; shift simulation passes | `runs/route-2.rst` |
+| DRC, LVS, antennas, routing | none | none | `runs/route-2.rst` |
+| gate-level simulation, equivalence | pass | pass; rtl check fails (3,041 registers reported) | `runs/route-2.rst` |
+| sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, rtl, faults, record | `runs/route-2.rst`, 8e4380f |
 
 ## Status
 
@@ -53,19 +53,20 @@ ECO, fill and GDS stages and a `make signoff` target; the project's own checks
 (scan shift, latency, stage balance, fanout, layout, four-state), each seen to
 fail on a planted fault; the hand-off views target.
 
-Open, listed in `signoff/pending` with their figures:
+Open, listed in `signoff/pending` with their figures (whole run of
+`runs/route-2.rst`):
 
-- setup at the slow corner in sign-off (-0.352 ns) and the slew and
-  capacitance misses, on long nets from the core's configuration registers;
-  the ECO still repairs against the flow's own parasitics;
-- clock-pin slew at the typical corner on 56 leaf pins;
-- the interpolation stage spread (3.25 ns routed against 2.08 ns): one
+- setup at the slow corner in sign-off (-0.488 ns, 65 endpoints) and one hold
+  miss at the fast corner, the slew, capacitance and fanout misses, port skew
+  (0.507 ns against 0.5) and clock-pin slew at the typical corner; the ECO
+  still repairs against the flow's nominal parasitics;
+- the interpolation stage spread (2.79 ns routed against 2.08 ns): one
   restructuring of the back stages was tried, and the division stages set the
   top; the next attempt is to shorten the division steps themselves;
-- routed fanout: the cloning fix meets 24 sinks at placement but costs setup
-  on the walker's path and has not been carried through routing;
-- a whole sign-off run (drc, lvs, gatesim, equiv, rtl, faults, record) has
-  not been run on a routed database.
+- the rtl check, which reports 3,041 registers different while equivalence
+  and gate-level simulation pass;
+- the fault of the stage balance check, which cannot be judged while the
+  check fails, and runs/signoff.csv, not yet recorded.
 
 ## Using it
 
