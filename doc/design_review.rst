@@ -104,7 +104,7 @@ second review of the plan.
      - medium
      - SRAM clock pins about 0.6 ns ahead of the registers, remaining hold
        cells budgeted in the channels.
-     - hold after the clock tree (not run yet)
+     - SRAM clocks 0.51 to 0.62 ns ahead, hold at slow and fast (``route-2.rst``)
    * - 13
      - A head disabled mid-profile keeps the start of that profile in its
        half. When it is enabled again, new points below the old ones are
