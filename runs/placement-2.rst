@@ -21,7 +21,7 @@ BIST pins. The west band is 444 um. Picture: ``placement-w8.png``.
 The failing endpoints are the walker's paths into the selected-bracket
 register and the sort buffers' write registers; both run through flops that
 the fanout script has cloned behind a new inverter (``fanout-2.rst``). The
-milestone bound for placed setup, -0.42 ns, is met.
+bound for placed setup, -0.42 ns (5% of the period), is met.
 
 Stage arrivals (ns):
 

@@ -22,7 +22,7 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
 # constraints
 # The SDC is read as the flow reads it, with test_mode and scan_en free, so the model keeps the
 # arcs of both function and shift and the top can time either. The port budgets reference the
-# built tree, which the SDC's helper measures once clock_tree_built is set.
+# built tree, which the SDC's at_mean_arrival procedure measures once clock_tree_built is set.
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
