@@ -20,8 +20,9 @@ SDC = flow/pool_hmr.sdc
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram_roles.tcl \
   flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/sram_roles.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl
+ECO_SCRIPTS = flow/extract.tcl flow/eco.tcl
 
 .PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -86,15 +87,21 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, then the final report and the GDS
-eco: $(RESULTS)/5_4_eco.odb
+eco: $(RESULTS)/5_5_eco.odb
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# Two rounds: the second reads the wires that the first one routed.
+$(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
+	@$(DIGEST) eco $@ $(STAMPS)/routing flow/detail_route.tcl $(ECO_SCRIPTS)
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+$(RESULTS)/5_5_eco.odb: $(STAMPS)/eco
+	ECO_INPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # sign-off on the final layout, then the project's own measurements; both run whatever the first gives
@@ -117,7 +124,7 @@ SIGNOFF_CONFIG = signoff/pool_hmr.toml
 
 # sign-off's function checks need only the sources
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(NUM_CORES)
 
 # constraints in every mode and corner on the placed database
 ci-early: $(RESULTS)/3_3_place_gp.odb
