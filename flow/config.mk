@@ -47,6 +47,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# Repair keeps a fifth of each slew and capacitance limit in hand: the SRAM pins' limits are tight
+# (0.595 ns, 64 fF at the slow corner) and the placement estimate misses detours around the strips.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # clock tree
@@ -60,6 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POOL_HMR_SDC = $(FLOW_DIR)/pool_hmr.sdc
 export SRAM_CLOCK_LEAD = 0.6
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

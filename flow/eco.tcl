@@ -1,15 +1,17 @@
-# ECO on the routed database: timing on extracted parasitics (extract.tcl), repair of what is left,
-# incremental routing. Runs through the flow's "make run" and writes 5_4_eco.odb.
+# ECO round on a routed database: timing on extracted parasitics of each corner (extract.tcl),
+# repair of what is left, incremental routing. Reads ECO_INPUT.odb and writes ECO_OUTPUT.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extracted parasitics on the routed nets. The placement estimate underneath serves the nets that
 # repair creates or changes; without it they would have no wire at all and look fast.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
+}
 
 proc report_slack {label} {
   foreach scene {slow fast} {
@@ -22,7 +24,7 @@ proc report_slack {label} {
 }
 
 proc route_args {} {
-  set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  set args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
@@ -36,7 +38,7 @@ report_slack "start"
 set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv == 0} {
   puts "ECO: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
 }
 
@@ -134,7 +136,7 @@ dict for {name net} $touched {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
   [dict size $touched] nets touched, $rewired wires removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 detailed_route {*}[route_args]
 
 # Rerouted nets can break antenna rules again.
@@ -146,4 +148,4 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

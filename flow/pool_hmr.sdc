@@ -99,6 +99,12 @@ if {$mode eq "flow"} {
   # scan_en gates the chain ends onto scan_out; it settles before a shift starts, so that path
   # carries no data and needs no timing.
   set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+
+  # The library allows 2.5 ns edges, so repair would leave a 1x buffer on a net that runs around an
+  # SRAM strip. The flow asks for 0.75 ns and the fanout that sign-off holds; sign-off itself judges
+  # the library's limits.
+  set_max_transition 0.75 [current_design]
+  set_max_fanout 8 [current_design]
 }
 
 # clock crossings

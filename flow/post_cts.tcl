@@ -1,6 +1,7 @@
 # After the tree: SRAM clocks ahead of the registers, port budgets from the tree, setup and hold repair
 
 source [file dirname [info script]]/sram_roles.tcl
+source [file dirname [info script]]/clock_leaves.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]

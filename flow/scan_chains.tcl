@@ -159,3 +159,38 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# Port buffers on the test pins
+# The flow's port buffering runs before the chains exist and skips pins held by case analysis, so
+# each test pin gets its buffer here, beside the pin.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_* $name] && $name ne "test_mode"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+      set cell [lindex [get_lib_cells [[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+      set buffered [get_property $cell is_buffer]
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set cell [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0]
+      set buffered [expr {[get_property $cell is_buffer] && [llength [$net getITerms]] == 1}]
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name scan_port_buffer -net_name scan_port
+  puts "port buffer on $name"
+}
