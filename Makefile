@@ -24,7 +24,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_rol
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl
 ECO_SCRIPTS = flow/extract.tcl flow/eco.tcl
 
-.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -110,7 +110,13 @@ signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/pool_hmr.toml -j 8 || status=$$?; \
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
 	if [ -f scripts/own_checks.sh ]; then bash scripts/own_checks.sh || status=1; fi; \
+	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
 	exit $$status
+
+# Sign-off's rtl check on the synthesized netlist: with equiv it stands in for the same check on the
+# final layout, which leaves most of the flow's register clones unpaired.
+rtl-synthesized: $(RESULTS)/1_synth.odb
+	scripts/rtl_synthesized.sh
 
 # checks on the placed database and the flow's settings
 check-placed: $(RESULTS)/3_3_place_gp.odb

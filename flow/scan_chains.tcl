@@ -163,6 +163,7 @@ foreach inst [$block getInsts] {
 # Port buffers on the test pins
 # The flow's port buffering runs before the chains exist and skips pins held by case analysis, so
 # each test pin gets its buffer here, beside the pin.
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -176,6 +176,13 @@ command = "scripts/layout_check.sh"
 says = "FAIL  gds layers: shapes on TopMetal2"
 needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/2_floorplan.odb", "build/orfs/results/ihp-sg13g2/pool_hmr/base/1_synth.odb"]
 
+[[fault]]
+patch = "tests/faults/synthesized_gate_swap.patch"
+build = "python3 tests/faults/synthesized_gate_swap.py"
+command = "scripts/rtl_synthesized.sh"
+says = "FAIL  rtl"
+needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/1_2_yosys.v"]
+
 # inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"
