@@ -2,8 +2,8 @@
 
 # The tree builder splits a gated net by sink count and ignores the SRAM strips, so a leaf buffer can
 # end up in one channel with its registers in the next, and the routed leaf then runs around a
-# 784 um strip (290 fF, 290 ps of slew at typical). We move such a buffer to its registers, or give
-# the registers across the strip a buffer of their own when the leaf has sinks on both sides.
+# 784 um strip (290 fF, 290 ps of slew at typical). The registers across a strip get a buffer of
+# their own beside them; the leaf buffer keeps its place, so its parent net keeps the tree's balance.
 set block [ord::get_db_block]
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
@@ -20,19 +20,29 @@ proc segment_crosses {box x0 y0 x1 y1} {
   expr {$high_x > [$box xMin] && $low_x < [$box xMax] && $high_y > [$box yMin] && $low_y < [$box yMax]}
 }
 
-# Both L-shaped routes between the points pass through a macro.
-proc blocked {x0 y0 x1 y1} {
-  set first 0
-  set second 0
+# Wire added to the shorter way round a macro that both L-shaped routes between the points cross
+proc detour {x0 y0 x1 y1} {
+  set longest 0
   foreach box $::macro_boxes {
-    if {[segment_crosses $box $x0 $y0 $x1 $y0] || [segment_crosses $box $x1 $y0 $x1 $y1]} {
-      set first 1
+    set first [expr {[segment_crosses $box $x0 $y0 $x1 $y0] || [segment_crosses $box $x1 $y0 $x1 $y1]}]
+    set second [expr {[segment_crosses $box $x0 $y0 $x0 $y1] || [segment_crosses $box $x0 $y1 $x1 $y1]}]
+    if {!($first && $second)} {
+      continue
     }
-    if {[segment_crosses $box $x0 $y0 $x0 $y1] || [segment_crosses $box $x0 $y1 $x1 $y1]} {
-      set second 1
+    if {min($y0, $y1) <= [$box yMin] && max($y0, $y1) >= [$box yMax]} {
+      set extra [expr {2 * min(min($x0, $x1) - [$box xMin], [$box xMax] - max($x0, $x1))}]
+    } else {
+      set extra [expr {2 * min(min($y0, $y1) - [$box yMin], [$box yMax] - max($y0, $y1))}]
     }
+    set longest [expr {max($longest, $extra)}]
   }
-  expr {$first && $second}
+  return $longest
+}
+
+# Sinks whose leaf wire would run more than this around a strip get their own buffer.
+set ::detour_limit [expr {150 * [$block getDbUnitsPerMicron]}]
+proc blocked {x0 y0 x1 y1} {
+  expr {[detour $x0 $y0 $x1 $y1] > $::detour_limit}
 }
 
 proc centre {inst} {
@@ -46,7 +56,6 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-set moved 0
 set added 0
 foreach buffer [$block getInsts] {
   if {![string match clkbuf* [$buffer getName]]} {
@@ -98,11 +107,6 @@ foreach buffer [$block getInsts] {
     set group_x [expr {$sum_x / [llength $group]}]
     set group_y [expr {$sum_y / [llength $group]}]
 
-    if {[llength $near] == 0 && [llength $far] == 0} {
-      place_at $buffer $group_x $group_y
-      incr moved
-      continue
-    }
     set leaf [odb::dbInst_create $block [$buffer getMaster] "clock_leaf_buffer_$added"]
     set leaf_net [odb::dbNet_create $block "clock_leaf_$added"]
     $leaf_net setSigType CLOCK
@@ -117,4 +121,4 @@ foreach buffer [$block getInsts] {
     incr added
   }
 }
-puts "clock leaves across an SRAM: $moved buffers moved to their registers, $added buffers added"
+puts "clock leaves across an SRAM: $added buffers added beside their registers"
