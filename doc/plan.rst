@@ -202,11 +202,14 @@ stage    work, ending in register ``stage<N>_*``
 0        pair checks and priority select (the priority order is decoded
          from the configuration ahead of time), bracket
 1        numerator 256 g - x0, divisor x1 - x0, z1 - z0
-2 to 7   two quotient bits each, restoring division
-8        (z1 - z0) q + 4096 z0 as carry-save rows, low 10 bits added
-9        upper 20 bits of zq, gain recoding and offset select
-10       zq G + 2^28 O + 2^27 as carry-save rows, bits 31:0 added
-11       upper 16 bits with the carry, saturation and the lane drive into
+2 to 7   two quotient bits each, restoring division with the second
+         trial formed for both outcomes of the first (4r - 3d, 4r - d)
+7        beside bits 1 and 0: (z1 - z0) q[11:2] + 4096 z0 as carry-save
+         rows, and the row of bit 1 added in at the last level
+8        the row of bit 0 and zq resolved, gain recoding and offset select
+9        zq G + 2^28 O + 2^27 as carry-save rows, low 20 bits added
+10       bits 39:20 of the scaled sum with the carry
+11       top 8 bits with the carry, saturation and the lane drive into
          the SRAM pins
 ======== ==================================================================
 

@@ -41,6 +41,10 @@ module interp_pipeline (
   // row, plus the rounding half
   localparam logic [47:0] SCALE_CONSTANT = 48'ha2aa_c800_0000;
 
+  // bits of the scaled sum resolved in stage 9, and the top bits left to stage 11
+  localparam int LOW_BITS = 20;
+  localparam int TOP_BITS = 8;
+
   function automatic logic [1:0][29:0] compress30(input logic [29:0] a, input logic [29:0] b,
                                                   input logic [29:0] c);
     compress30[0] = a ^ b ^ c;
@@ -53,15 +57,32 @@ module interp_pipeline (
     compress48[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // One restoring step: bit 20 is the quotient bit, bits 19:0 the next remainder
-  function automatic logic [20:0] divide_step(input logic [19:0] remainder, input logic [19:0] divisor);
+  // Two restoring steps: bits 21 and 20 are the quotient bits, bits 19:0 the next remainder
+  // We form the second trial for both outcomes of the first, 4r - 3d and 4r - d, beside 2r - d, so the
+  // stage holds one adder delay and two selects instead of two adders in series. The XORs put back the
+  // top bit that a 20-bit remainder drops, which keeps the pair equal to two single steps for any input.
+  function automatic logic [21:0] divide_pair(input logic [19:0] remainder, input logic [19:0] divisor);
     logic [21:0] trial;
+    logic [21:0] trial_taken;
+    logic [21:0] trial_kept;
+    logic        high;
+    logic        low;
     trial = {1'b0, remainder, 1'b0} - {2'b00, divisor};
-    if (trial[21]) begin
-      divide_step = {1'b0, remainder[18:0], 1'b0};
+    trial_taken = {remainder, 2'b00} - {1'b0, divisor, 1'b0} - {2'b00, divisor};
+    trial_kept = {remainder, 2'b00} - {2'b00, divisor};
+    high = !trial[21];
+    if (high) begin
+      low = !(trial_taken[21] ^ trial[20]);
     end else begin
-      divide_step = {1'b1, trial[19:0]};
+      low = !(trial_kept[21] ^ remainder[19]);
     end
+
+    case ({high, low})
+      2'b11: divide_pair = {2'b11, trial_taken[19:0]};
+      2'b10: divide_pair = {2'b10, trial[18:0], 1'b0};
+      2'b01: divide_pair = {2'b01, trial_kept[19:0]};
+      default: divide_pair = {2'b00, remainder[17:0], 2'b00};
+    endcase
   endfunction
 
   // Stage 0: pair checks
@@ -176,11 +197,9 @@ module interp_pipeline (
   end
 
   // Stage 2: quotient bits 11 and 10
-  logic [20:0] step11;
-  logic [20:0] step10;
+  logic [21:0] bits11_10;
 
-  assign step11 = divide_step(stage1_remainder, stage1_divisor);
-  assign step10 = divide_step(step11[19:0], stage1_divisor);
+  assign bits11_10 = divide_pair(stage1_remainder, stage1_divisor);
 
   logic        stage2_valid;
   logic        stage2_nodata;
@@ -203,19 +222,17 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage2_head <= stage1_head;
-    stage2_remainder <= step10[19:0];
+    stage2_remainder <= bits11_10[19:0];
     stage2_divisor <= stage1_divisor;
-    stage2_quotient <= {step11[20], step10[20]};
+    stage2_quotient <= bits11_10[21:20];
     stage2_dz <= stage1_dz;
     stage2_z0 <= stage1_z0;
   end
 
   // Stage 3: quotient bits 9 and 8
-  logic [20:0] step9;
-  logic [20:0] step8;
+  logic [21:0] bits9_8;
 
-  assign step9 = divide_step(stage2_remainder, stage2_divisor);
-  assign step8 = divide_step(step9[19:0], stage2_divisor);
+  assign bits9_8 = divide_pair(stage2_remainder, stage2_divisor);
 
   logic        stage3_valid;
   logic        stage3_nodata;
@@ -238,19 +255,17 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage3_head <= stage2_head;
-    stage3_remainder <= step8[19:0];
+    stage3_remainder <= bits9_8[19:0];
     stage3_divisor <= stage2_divisor;
-    stage3_quotient <= {stage2_quotient, step9[20], step8[20]};
+    stage3_quotient <= {stage2_quotient, bits9_8[21:20]};
     stage3_dz <= stage2_dz;
     stage3_z0 <= stage2_z0;
   end
 
   // Stage 4: quotient bits 7 and 6
-  logic [20:0] step7;
-  logic [20:0] step6;
+  logic [21:0] bits7_6;
 
-  assign step7 = divide_step(stage3_remainder, stage3_divisor);
-  assign step6 = divide_step(step7[19:0], stage3_divisor);
+  assign bits7_6 = divide_pair(stage3_remainder, stage3_divisor);
 
   logic        stage4_valid;
   logic        stage4_nodata;
@@ -273,19 +288,17 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage4_head <= stage3_head;
-    stage4_remainder <= step6[19:0];
+    stage4_remainder <= bits7_6[19:0];
     stage4_divisor <= stage3_divisor;
-    stage4_quotient <= {stage3_quotient, step7[20], step6[20]};
+    stage4_quotient <= {stage3_quotient, bits7_6[21:20]};
     stage4_dz <= stage3_dz;
     stage4_z0 <= stage3_z0;
   end
 
   // Stage 5: quotient bits 5 and 4
-  logic [20:0] step5;
-  logic [20:0] step4;
+  logic [21:0] bits5_4;
 
-  assign step5 = divide_step(stage4_remainder, stage4_divisor);
-  assign step4 = divide_step(step5[19:0], stage4_divisor);
+  assign bits5_4 = divide_pair(stage4_remainder, stage4_divisor);
 
   logic        stage5_valid;
   logic        stage5_nodata;
@@ -308,19 +321,17 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage5_head <= stage4_head;
-    stage5_remainder <= step4[19:0];
+    stage5_remainder <= bits5_4[19:0];
     stage5_divisor <= stage4_divisor;
-    stage5_quotient <= {stage4_quotient, step5[20], step4[20]};
+    stage5_quotient <= {stage4_quotient, bits5_4[21:20]};
     stage5_dz <= stage4_dz;
     stage5_z0 <= stage4_z0;
   end
 
   // Stage 6: quotient bits 3 and 2
-  logic [20:0] step3;
-  logic [20:0] step2;
+  logic [21:0] bits3_2;
 
-  assign step3 = divide_step(stage5_remainder, stage5_divisor);
-  assign step2 = divide_step(step3[19:0], stage5_divisor);
+  assign bits3_2 = divide_pair(stage5_remainder, stage5_divisor);
 
   logic        stage6_valid;
   logic        stage6_nodata;
@@ -343,26 +354,65 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage6_head <= stage5_head;
-    stage6_remainder <= step2[19:0];
+    stage6_remainder <= bits3_2[19:0];
     stage6_divisor <= stage5_divisor;
-    stage6_quotient <= {stage5_quotient, step3[20], step2[20]};
+    stage6_quotient <= {stage5_quotient, bits3_2[21:20]};
     stage6_dz <= stage5_dz;
     stage6_z0 <= stage5_z0;
   end
 
-  // Stage 7: quotient bits 1 and 0; the last remainder is not needed
-  logic [20:0] step1;
-  logic [20:0] step0;
+  // Stage 7: quotient bits 1 and 0, and dz q[11:1] + 4096 z0 in carry-save form
+  // The rows of bits 11 to 2 are reduced while bits 1 and 0 are found, and the row of bit 1 joins at
+  // the last level. Signed rows enter with the sign bit inverted; PRODUCT_CONSTANT takes the correction
+  // of all twelve dz rows, so the row of bit 0 needs none when it joins in stage 8. The last remainder
+  // is not needed.
+  logic [21:0]       bits1_0;
+  logic [13:1][29:0] product_rows;
+  logic [7:0][29:0]  product_level1;
+  logic [5:0][29:0]  product_level2;
+  logic [3:0][29:0]  product_level3;
+  logic [2:0][29:0]  product_level4;
+  logic [1:0][29:0]  product_level5;
+  logic [1:0][29:0]  product_level6;
 
-  assign step1 = divide_step(stage6_remainder, stage6_divisor);
-  assign step0 = divide_step(step1[19:0], stage6_divisor);
+  assign bits1_0 = divide_pair(stage6_remainder, stage6_divisor);
+
+  always_comb begin
+    product_rows[1] = 30'({!(bits1_0[21] && stage6_dz[16]), stage6_dz[15:0] & {16{bits1_0[21]}}}) << 1;
+    for (int i = 2; i < 12; i++) begin
+      product_rows[i] = 30'({!(stage6_quotient[i - 2] && stage6_dz[16]),
+                             stage6_dz[15:0] & {16{stage6_quotient[i - 2]}}}) << i;
+    end
+    product_rows[12] = 30'({!stage6_z0[15], stage6_z0[14:0]}) << 12;
+    product_rows[13] = PRODUCT_CONSTANT;
+  end
+
+  assign product_level1[1:0] = compress30(product_rows[2], product_rows[3], product_rows[4]);
+  assign product_level1[3:2] = compress30(product_rows[5], product_rows[6], product_rows[7]);
+  assign product_level1[5:4] = compress30(product_rows[8], product_rows[9], product_rows[10]);
+  assign product_level1[7:6] = compress30(product_rows[11], product_rows[12], product_rows[13]);
+
+  assign product_level2[1:0] = compress30(product_level1[0], product_level1[1], product_level1[2]);
+  assign product_level2[3:2] = compress30(product_level1[3], product_level1[4], product_level1[5]);
+  assign product_level2[5:4] = product_level1[7:6];
+
+  assign product_level3[1:0] = compress30(product_level2[0], product_level2[1], product_level2[2]);
+  assign product_level3[3:2] = compress30(product_level2[3], product_level2[4], product_level2[5]);
+
+  assign product_level4[1:0] = compress30(product_level3[0], product_level3[1], product_level3[2]);
+  assign product_level4[2] = product_level3[3];
+
+  assign product_level5 = compress30(product_level4[0], product_level4[1], product_level4[2]);
+
+  assign product_level6 = compress30(product_level5[0], product_level5[1], product_rows[1]);
 
   logic        stage7_valid;
   logic        stage7_nodata;
   logic [1:0]  stage7_head;
-  logic [11:0] stage7_quotient;
+  logic        stage7_quotient;
   logic [16:0] stage7_dz;
-  logic [15:0] stage7_z0;
+  logic [29:0] stage7_sum;
+  logic [29:0] stage7_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,64 +426,50 @@ module interp_pipeline (
 
   always_ff @(posedge clk) begin
     stage7_head <= stage6_head;
-    stage7_quotient <= {stage6_quotient, step1[20], step0[20]};
+    stage7_quotient <= bits1_0[20];
     stage7_dz <= stage6_dz;
-    stage7_z0 <= stage6_z0;
+    stage7_sum <= product_level6[0];
+    stage7_carry <= product_level6[1];
   end
 
-  // Stage 8: dz * q + 4096 z0 reduced to carry-save form, and its low ten bits resolved
-  // Signed rows enter with the sign bit inverted; PRODUCT_CONSTANT takes the correction.
-  logic [13:0][29:0] product_rows;
-  logic [9:0][29:0]  product_level1;
-  logic [6:0][29:0]  product_level2;
-  logic [4:0][29:0]  product_level3;
-  logic [3:0][29:0]  product_level4;
-  logic [2:0][29:0]  product_level5;
-  logic [1:0][29:0]  product_level6;
+  // Stage 8: the row of quotient bit 0, zq resolved, the head's gain and offset
+  // The gain is recoded into radix-4 digits here: -2 g[2k+1] + g[2k] + g[2k-1], as negate, single
+  // and double selects. A line keeps one configuration while columns are in flight, so we take gain and
+  // offset from the configuration by head number rather than carrying them from stage 0.
+  logic [29:0]      last_row;
+  logic [1:0][29:0] product_pair;
+  logic [29:0]      product;
 
   always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      product_rows[i] = 30'({!(stage7_quotient[i] && stage7_dz[16]),
-                             stage7_dz[15:0] & {16{stage7_quotient[i]}}}) << i;
-    end
-    product_rows[12] = 30'({!stage7_z0[15], stage7_z0[14:0]}) << 12;
-    product_rows[13] = PRODUCT_CONSTANT;
+    last_row = 30'({!(stage7_quotient && stage7_dz[16]), stage7_dz[15:0] & {16{stage7_quotient}}});
+    product_pair = compress30(stage7_sum, stage7_carry, last_row);
+    product = product_pair[0] + product_pair[1];
   end
 
-  assign product_level1[1:0] = compress30(product_rows[0], product_rows[1], product_rows[2]);
-  assign product_level1[3:2] = compress30(product_rows[3], product_rows[4], product_rows[5]);
-  assign product_level1[5:4] = compress30(product_rows[6], product_rows[7], product_rows[8]);
-  assign product_level1[7:6] = compress30(product_rows[9], product_rows[10], product_rows[11]);
-  assign product_level1[9:8] = product_rows[13:12];
+  logic [17:0] select_gain;
+  logic [20:0] gain_bits;
+  logic [9:0]  digit_negate;
+  logic [9:0]  digit_single;
+  logic [9:0]  digit_double;
 
-  assign product_level2[1:0] = compress30(product_level1[0], product_level1[1], product_level1[2]);
-  assign product_level2[3:2] = compress30(product_level1[3], product_level1[4], product_level1[5]);
-  assign product_level2[5:4] = compress30(product_level1[6], product_level1[7], product_level1[8]);
-  assign product_level2[6] = product_level1[9];
-
-  assign product_level3[1:0] = compress30(product_level2[0], product_level2[1], product_level2[2]);
-  assign product_level3[3:2] = compress30(product_level2[3], product_level2[4], product_level2[5]);
-  assign product_level3[4] = product_level2[6];
-
-  assign product_level4[1:0] = compress30(product_level3[0], product_level3[1], product_level3[2]);
-  assign product_level4[3:2] = product_level3[4:3];
-
-  assign product_level5[1:0] = compress30(product_level4[0], product_level4[1], product_level4[2]);
-  assign product_level5[2] = product_level4[3];
-
-  assign product_level6 = compress30(product_level5[0], product_level5[1], product_level5[2]);
-
-  logic [10:0] product_low;
-
-  assign product_low = {1'b0, product_level6[0][9:0]} + {1'b0, product_level6[1][9:0]};
+  always_comb begin
+    select_gain = cfg_gain[18*stage7_head +: 18];
+    gain_bits = {2'b00, select_gain, 1'b0};
+    for (int k = 0; k < 10; k++) begin
+      digit_negate[k] = gain_bits[2*k + 2];
+      digit_single[k] = gain_bits[2*k + 1] ^ gain_bits[2*k];
+      digit_double[k] = (gain_bits[2*k + 2] && !gain_bits[2*k + 1] && !gain_bits[2*k])
+                     || (!gain_bits[2*k + 2] && gain_bits[2*k + 1] && gain_bits[2*k]);
+    end
+  end
 
   logic        stage8_valid;
   logic        stage8_nodata;
-  logic [1:0]  stage8_head;
-  logic [9:0]  stage8_low;
-  logic        stage8_low_carry;
-  logic [19:0] stage8_sum;
-  logic [19:0] stage8_carry;
+  logic [29:0] stage8_product;
+  logic [9:0]  stage8_negate;
+  logic [9:0]  stage8_single;
+  logic [9:0]  stage8_double;
+  logic [15:0] stage8_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -446,65 +482,14 @@ module interp_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    stage8_head <= stage7_head;
-    stage8_low <= product_low[9:0];
-    stage8_low_carry <= product_low[10];
-    stage8_sum <= product_level6[0][29:10];
-    stage8_carry <= product_level6[1][29:10];
+    stage8_product <= product;
+    stage8_negate <= digit_negate;
+    stage8_single <= digit_single;
+    stage8_double <= digit_double;
+    stage8_offset <= cfg_offset[16*stage7_head +: 16];
   end
 
-  // Stage 9: zq carry propagation, the head's gain and offset
-  // The gain is recoded into radix-4 digits here: -2 g[2k+1] + g[2k] + g[2k-1], as negate, single
-  // and double selects. A line keeps one configuration while columns are in flight, so we take gain and
-  // offset from the configuration by head number rather than carrying them from stage 0.
-  logic [17:0] select_gain;
-  logic [20:0] gain_bits;
-  logic [9:0]  digit_negate;
-  logic [9:0]  digit_single;
-  logic [9:0]  digit_double;
-
-  always_comb begin
-    select_gain = cfg_gain[18*stage8_head +: 18];
-    gain_bits = {2'b00, select_gain, 1'b0};
-    for (int k = 0; k < 10; k++) begin
-      digit_negate[k] = gain_bits[2*k + 2];
-      digit_single[k] = gain_bits[2*k + 1] ^ gain_bits[2*k];
-      digit_double[k] = (gain_bits[2*k + 2] && !gain_bits[2*k + 1] && !gain_bits[2*k])
-                     || (!gain_bits[2*k + 2] && gain_bits[2*k + 1] && gain_bits[2*k]);
-    end
-  end
-
-  logic [20:0] product_high;
-
-  assign product_high = {stage8_sum, 1'b1} + {stage8_carry, stage8_low_carry};
-
-  logic        stage9_valid;
-  logic        stage9_nodata;
-  logic [29:0] stage9_product;
-  logic [9:0]  stage9_negate;
-  logic [9:0]  stage9_single;
-  logic [9:0]  stage9_double;
-  logic [15:0] stage9_offset;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage9_valid <= 1'b0;
-      stage9_nodata <= 1'b1;
-    end else begin
-      stage9_valid <= stage8_valid;
-      stage9_nodata <= stage8_nodata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage9_product <= {product_high[20:1], stage8_low};
-    stage9_negate <= digit_negate;
-    stage9_single <= digit_single;
-    stage9_double <= digit_double;
-    stage9_offset <= cfg_offset[16*stage8_head +: 16];
-  end
-
-  // Stage 10: zq G + 2^28 O + 2^27 reduced to carry-save form, and its bits 31:0 resolved
+  // Stage 9: zq G + 2^28 O + 2^27 reduced to carry-save form, and its low LOW_BITS bits resolved
   // Each digit row enters with its sign bit inverted and its negate bit in the next row's free low
   // bits; the top row's sign weight falls off bit 47 and needs no correction.
   logic [30:0]       digit_magnitude [10];
@@ -518,17 +503,17 @@ module interp_pipeline (
 
   always_comb begin
     for (int k = 0; k < 10; k++) begin
-      digit_magnitude[k] = ({stage9_product[29], stage9_product} & {31{stage9_single[k]}})
-                         | ({stage9_product, 1'b0} & {31{stage9_double[k]}});
-      digit_row[k] = digit_magnitude[k] ^ {31{stage9_negate[k]}};
+      digit_magnitude[k] = ({stage8_product[29], stage8_product} & {31{stage8_single[k]}})
+                         | ({stage8_product, 1'b0} & {31{stage8_double[k]}});
+      digit_row[k] = digit_magnitude[k] ^ {31{stage8_negate[k]}};
     end
 
     scale_rows[0] = 48'({!digit_row[0][30], digit_row[0][29:0]});
     for (int k = 1; k < 10; k++) begin
       scale_rows[k] = (48'({!digit_row[k][30], digit_row[k][29:0]}) << (2*k))
-                    | (48'(stage9_negate[k - 1]) << (2*k - 2));
+                    | (48'(stage8_negate[k - 1]) << (2*k - 2));
     end
-    scale_rows[10] = 48'({!stage9_offset[15], stage9_offset[14:0]}) << 28;
+    scale_rows[10] = 48'({!stage8_offset[15], stage8_offset[14:0]}) << 28;
     scale_rows[11] = SCALE_CONSTANT;
   end
 
@@ -549,16 +534,44 @@ module interp_pipeline (
 
   assign scale_level5 = compress48(scale_level4[0], scale_level4[1], scale_level4[2]);
 
-  logic [32:0] low_sum;
+  logic [LOW_BITS:0] low_sum;
 
-  assign low_sum = {1'b0, scale_level5[0][31:0]} + {1'b0, scale_level5[1][31:0]};
+  assign low_sum = {1'b0, scale_level5[0][LOW_BITS-1:0]} + {1'b0, scale_level5[1][LOW_BITS-1:0]};
 
-  logic        stage10_valid;
-  logic        stage10_nodata;
-  logic [3:0]  stage10_low;
-  logic        stage10_low_carry;
-  logic [15:0] stage10_sum;
-  logic [15:0] stage10_carry;
+  logic               stage9_valid;
+  logic               stage9_nodata;
+  logic               stage9_low_carry;
+  logic [47:LOW_BITS] stage9_sum;
+  logic [47:LOW_BITS] stage9_carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage9_valid <= 1'b0;
+      stage9_nodata <= 1'b1;
+    end else begin
+      stage9_valid <= stage8_valid;
+      stage9_nodata <= stage8_nodata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage9_low_carry <= low_sum[LOW_BITS];
+    stage9_sum <= scale_level5[0][47:LOW_BITS];
+    stage9_carry <= scale_level5[1][47:LOW_BITS];
+  end
+
+  // Stage 10: the scaled sum resolved up to bit 47 - TOP_BITS
+  logic [49-TOP_BITS-LOW_BITS:0] middle_sum;
+
+  assign middle_sum = {1'b0, stage9_sum[47-TOP_BITS:LOW_BITS], 1'b1}
+                    + {1'b0, stage9_carry[47-TOP_BITS:LOW_BITS], stage9_low_carry};
+
+  logic                  stage10_valid;
+  logic                  stage10_nodata;
+  logic [19-TOP_BITS:0]  stage10_low;
+  logic                  stage10_low_carry;
+  logic [47:48-TOP_BITS] stage10_sum;
+  logic [47:48-TOP_BITS] stage10_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -571,10 +584,10 @@ module interp_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    stage10_low <= low_sum[31:28];
-    stage10_low_carry <= low_sum[32];
-    stage10_sum <= scale_level5[0][47:32];
-    stage10_carry <= scale_level5[1][47:32];
+    stage10_low <= middle_sum[48-TOP_BITS-LOW_BITS:29-LOW_BITS];
+    stage10_low_carry <= middle_sum[49-TOP_BITS-LOW_BITS];
+    stage10_sum <= stage9_sum[47:48-TOP_BITS];
+    stage10_carry <= stage9_carry[47:48-TOP_BITS];
   end
 
   // Write position: columns leave in order, so a counter replaces a column carried down the stages
@@ -599,15 +612,15 @@ module interp_pipeline (
   end
 
   // Stage 11: top of the height, saturation and the lane drive
-  logic [16:0] height_high;
-  logic [19:0] height_wide;
-  logic        too_high;
-  logic        too_low;
-  logic [15:0] height;
+  logic [TOP_BITS:0] height_high;
+  logic [19:0]       height_wide;
+  logic              too_high;
+  logic              too_low;
+  logic [15:0]       height;
 
   always_comb begin
     height_high = {stage10_sum, 1'b1} + {stage10_carry, stage10_low_carry};
-    height_wide = {height_high[16:1], stage10_low};
+    height_wide = {height_high[TOP_BITS:1], stage10_low};
     too_high = !height_wide[19] && (|height_wide[18:15]);
     too_low = height_wide[19] && (!(&height_wide[18:15]) || !(|height_wide[14:0]));
 
