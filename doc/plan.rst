@@ -17,7 +17,10 @@ derivation, the floorplan, clocking and test.
 
 RTL freeze was declared at commit 197cddb. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed with it in the run
-records.
+records. One such change followed: commit eadf77a rebalances the
+interpolation stages (the reason: the stage balance check of the whole run in
+the run record route-2 measured a 2.79 ns spread against 2.08 ns). The freeze
+stands at that commit.
 
 
 Data formats

@@ -87,6 +87,9 @@ foreach line [split $violators "\n"] {
 puts "ECO: [dict size $buffered] long wires buffered at their drivers"
 
 repair_timing_helper
+source [file dirname [info script]]/rebuffer_strings.tcl
+remove_rebuffer_strings
+repair_timing_helper -skip_buffering
 report_slack "after repair"
 
 # Only new and resized cells move; the rest keep their places and wires.
