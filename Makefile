@@ -105,9 +105,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # sign-off on the final layout, then the project's own measurements; both run whatever the first gives
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/pool_hmr.toml -j 8 || status=$$?; \
+	signoff run signoff/pool_hmr.toml -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
 	if [ -f scripts/own_checks.sh ]; then bash scripts/own_checks.sh || status=1; fi; \
 	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
