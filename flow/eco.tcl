@@ -6,6 +6,10 @@ load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Fill goes first: removing it after the parasitics are read leaves them invalid for repair
+# (EST-0104), and the round ends with new fill anyway.
+remove_fillers
+
 # Extracted parasitics on the routed nets. The placement estimate underneath serves the nets that
 # repair creates or changes; without it they would have no wire at all and look fast.
 estimate_parasitics -placement
@@ -33,17 +37,82 @@ proc route_args {} {
 
 report_slack "start"
 
-# Fanout is left out: antenna diodes count as loads there, sign-off sets them aside, and its count
-# crashes the timer on this database.
-set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Signal nets over the library's fanout limit of 8, counted here because the timer counts antenna
+# diodes as loads (sign-off sets them aside) and its own count crashes on this database. A long-wire
+# buffer from repair takes every load of its net, 16 SRAM mask pins in one case.
+proc fanout_violators {} {
+  set violators {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || $driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {[string match clkbuf* $driver_name] || [string match *clock* $driver_name]
+        || [llength [get_property [get_pins -quiet $driver_name/[[$driver getMTerm] getName]] clocks]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > 8} {
+      lappend violators [list $net $loads]
+    }
+  }
+  return $violators
+}
+
+# Register clock pins with slow edges at the slow corner (0.18 ns here is about 120 ps at typical,
+# where sign-off allows 150): their leaf nets run far from the tree's buffer.
+proc slow_clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name==CLK"] {
+    if {[get_property $pin slew_max] > 0.18} {
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $leaves]
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {$sum_x / [llength $iterms] / double($dbu)}] [expr {$sum_y / [llength $iterms] / double($dbu)}]
+}
+
+# One lookup a pin: a list of escaped names in one get_pins finds only some of them.
+proc sta_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+set fanout_nets [fanout_violators]
+set clock_leaves [slow_clock_leaves]
+puts "ECO start: [llength $fanout_nets] nets over fanout 8, [llength $clock_leaves] clock leaves with slow edges"
+
+set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [llength $fanout_nets] + [llength $clock_leaves]}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv == 0} {
   puts "ECO: nothing to repair"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
 }
 
 # cells and pin counts before, to find the nets that need new wires
-remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -85,6 +154,65 @@ foreach line [split $violators "\n"] {
   dict set buffered [get_full_name $net] 1
 }
 puts "ECO: [dict size $buffered] long wires buffered at their drivers"
+
+# Loads over the fanout limit go to buffers of eight beside them, in order along the net.
+set split 0
+foreach entry [fanout_violators] {
+  lassign $entry net loads
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+    set group [lrange $ordered $first [expr {$first + 7}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pins $group] -location [centroid $group] \
+      -buffer_name eco_fanout_buffer -net_name eco_fanout
+    incr split
+  }
+}
+puts "ECO: $split fanout buffers"
+
+# Registers of a slow clock leaf that lie more than 60 um from its buffer get a buffer of their own,
+# one for each group within 60 um of each other.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_buffers 0
+foreach name [slow_clock_leaves] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  while {[llength $sinks] > 0} {
+    lassign [centroid [lrange $sinks 0 0]] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $sinks {
+      lassign [centroid [list $iterm]] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 60} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set sinks $rest
+    lassign [centroid $group] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 60} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pins $group] -location [list $x $y] \
+      -buffer_name eco_clock_leaf_buffer -net_name eco_clock_leaf
+    incr leaf_buffers
+  }
+}
+puts "ECO: $leaf_buffers clock leaf buffers"
 
 repair_timing_helper
 source [file dirname [info script]]/rebuffer_strings.tcl
