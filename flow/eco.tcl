@@ -214,10 +214,11 @@ foreach name [slow_clock_leaves] {
 }
 puts "ECO: $leaf_buffers clock leaf buffers"
 
-repair_timing_helper
+# No pin swaps: on routed nets the global router then finds no segment at the swapped pin (GRT-0703).
+repair_timing_helper -skip_pin_swap
 source [file dirname [info script]]/rebuffer_strings.tcl
 remove_rebuffer_strings
-repair_timing_helper -skip_buffering
+repair_timing_helper -skip_buffering -skip_pin_swap
 report_slack "after repair"
 
 # Only new and resized cells move; the rest keep their places and wires.

@@ -120,7 +120,13 @@ foreach candidate $candidates {
   set ::fanout_tree {}
   set q_net [[$inst findITerm Q] getNet]
   set all [leaves $q_net 0]
-  set tree [lsort -unique $::fanout_tree]
+  # in the order found: sorting the handles would order them by address, which varies from run to run
+  set tree {}
+  foreach repeater $::fanout_tree {
+    if {$repeater ni $tree} {
+      lappend tree $repeater
+    }
+  }
   set true_loads [lsearch -all -inline -index 1 $all 0]
   set inverted_loads [lsearch -all -inline -index 1 $all 1]
   set groups {}
