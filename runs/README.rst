@@ -80,3 +80,30 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 751,951, die 2,870,497
+   * - ``rtl-clones.rst``
+     - 8e4380f layout
+     - rtl check on four netlists of the route-2 layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``route-3.rst``
+     - 37db0c6 (working tree), RTL eadf77a
+     - routed, two ECO rounds on sign-off's parasitics, whole sign-off (FAIL) and own checks
+     - +0.060 (sign-off)
+     - 0
+     - +0.034 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 787,685, die 2,902,862
+   * - ``route-4.rst``
+     - 2f9a4b5 (working tree; stages before the ECO from ``route-3.rst``)
+     - ECO with fanout split and clock-leaf buffers, whole sign-off: SIGNOFF PASS, recorded
+     - +0.046 (sign-off)
+     - 0
+     - +0.035 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 787,861, die 2,902,862
