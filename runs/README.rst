@@ -107,3 +107,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 787,861, die 2,902,862
+   * - ``clean-checkout.rst``
+     - 2f9a4b5, bec5233
+     - clean checkouts: both stopped in ECO round 1 (GRT-0703); placement repeats at bec5233
+     - -1.229 at ECO start (bec5233)
+     -
+     - -0.065 (fast, ECO start)
+     - none
+     - 0 (router)
+     -

@@ -14,8 +14,8 @@ our own Tcl hooks.
 
 The whole sign-off run of `runs/route-4.rst` (commit 2f9a4b5, working tree)
 gave **SIGNOFF PASS**. It reused the stages before the ECO from the previous
-run in the same tree; a run of `make signoff` from a clean checkout has not
-yet finished (see Status).
+run in the same tree; `make signoff` from a clean checkout stops in the ECO
+for now (see Status).
 
 ## Targets and results
 
@@ -61,11 +61,14 @@ views target. `signoff/pending` is empty.
 
 Open:
 
-- a `make signoff` from a clean checkout. The first one, at 2f9a4b5, placed
-  the design differently from the working tree and stopped in the ECO
-  (GRT-0703); commit bec5233 removes both causes, and its clean-checkout run
-  has not finished at the time of writing. Until it has, the figures above
-  rest on a build that reused earlier stages.
+- a `make signoff` from a clean checkout (`runs/clean-checkout.rst`). At
+  2f9a4b5 it placed the design differently from the working tree and stopped
+  in the first ECO round with GRT-0703; at bec5233 placement repeats
+  exactly, but the first ECO round stopped again with GRT-0703 while
+  `repair_timing` resized cells inside the incremental global-routing
+  session. Until the ECO is reworked (edits first, the incremental session
+  only for legalization and rerouting), the figures above rest on a build
+  that reused earlier stages and got past the ECO.
 - The rtl check on the layout of `runs/route-2.rst` left 190 register clones
   unpaired (`runs/rtl-clones.rst`); on the layouts since it passes.
 
