@@ -30,7 +30,9 @@ u_lines.read_line, u_out.read_slot) without a partner; from those the miss
 spreads to registers that were never cloned. We found no property of the
 netlist that separates the two groups.
 
-So the item stays open as a tool row in ``signoff/pending``. Standing in:
+The item stood open as a tool row in ``signoff/pending`` until the runs of
+``route-3.rst`` and ``route-4.rst``, whose layouts pass the rtl check (7 of
+7 items); the row is gone. Standing in while it was open, and kept:
 sign-off's own rtl check on the synthesized netlist (``make rtl-synthesized``,
 part of ``make signoff``, seen to fail on one NAND turned NOR by the planted
 fault ``synthesized_gate_swap``) together with equiv on the final netlist.
