@@ -32,6 +32,13 @@ placement now repeats. The ECO stage does not yet: it edits the netlist
 inside an incremental global-routing session on a routed database, and the
 router's update of a resized or swapped cell's pins can fail. The runs of
 ``route-2.rst`` and ``route-4.rst`` passed the same stage by chance of which
-cells were touched. The next step is to make the edits first and open the
-incremental session only for legalization and rerouting of the touched
-nets.
+cells were touched.
+
+One rework was tried on the database of the bec5233 run and not committed:
+all edits first, then the incremental session, with one pin of each touched
+net connected again so that the router takes the net as changed. Repair then
+ran through (setup +0.168 ns and hold +0.050 ns by the ECO's own count, 320
+cells, 757 nets touched), but detailed routing stopped with DRT-0206: two nets
+(net15340, net15337) each had a pin that their guides did not reach. The
+next attempt should give every touched net new guides, for instance by
+routing them in a global-routing run of their own, before detailed routing.

@@ -66,9 +66,10 @@ Open:
   in the first ECO round with GRT-0703; at bec5233 placement repeats
   exactly, but the first ECO round stopped again with GRT-0703 while
   `repair_timing` resized cells inside the incremental global-routing
-  session. Until the ECO is reworked (edits first, the incremental session
-  only for legalization and rerouting), the figures above rest on a build
-  that reused earlier stages and got past the ECO.
+  session. One rework (edits first, then the session) got through repair
+  but left two nets whose guides missed a pin (DRT-0206). Until the ECO is
+  reworked, the figures above rest on a build that reused earlier stages and
+  got past the ECO.
 - The rtl check on the layout of `runs/route-2.rst` left 190 register clones
   unpaired (`runs/rtl-clones.rst`); on the layouts since it passes.
 
