@@ -112,17 +112,34 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv =
   exit
 }
 
-# cells and pin counts before, to find the nets that need new wires
+# Cells and the pins of every net before, to find the nets that need new wires. A net is judged by
+# the set of its pins, not their count: removing a buffer that drove one load gives its input net
+# that load for the buffer, the same count on another place.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
-global_route -start_incremental
+# All edits are made before the incremental global-routing session opens. Inside it, the router
+# follows each edit, and joining two routed nets where a buffer is taken out (repair_timing's
+# unbuffering, the rebuffer strings) stopped it with GRT-0703 when the buffer's pin lay inside a
+# segment of the other net rather than at its end.
 if {$drv > 0} {
   repair_design_helper
 }
@@ -214,11 +231,10 @@ foreach name [slow_clock_leaves] {
 }
 puts "ECO: $leaf_buffers clock leaf buffers"
 
-# No pin swaps: on routed nets the global router then finds no segment at the swapped pin (GRT-0703).
-repair_timing_helper -skip_pin_swap
+repair_timing_helper
 source [file dirname [info script]]/rebuffer_strings.tcl
 remove_rebuffer_strings
-repair_timing_helper -skip_buffering -skip_pin_swap
+repair_timing_helper -skip_buffering
 report_slack "after repair"
 
 # Only new and resized cells move; the rest keep their places and wires.
@@ -253,12 +269,26 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && (![dict exists $pins_before $name]
-      || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      || [dict get $pins_before $name] ne [net_pins $net])} {
     dict set touched $name $net
   }
 }
+
+# The session opens on the edited netlist. One pin of each touched net is taken off and put back,
+# so that the router takes the net as changed and guides it again; its old wire goes.
+global_route -start_incremental
 set rewired 0
 dict for {name net} $touched {
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  } elseif {[llength [$net getBTerms]] > 0} {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $net
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
