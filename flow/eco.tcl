@@ -113,8 +113,8 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv =
 }
 
 # Cells and the pins of every net before, to find the nets that need new wires. A net is judged by
-# the set of its pins, not their count: removing a buffer that drove one load gives its input net
-# that load for the buffer, the same count on another place.
+# the set of its pins, not their count: a buffer put before one of its loads leaves the count as it
+# was, with a pin in another place.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -136,10 +136,14 @@ foreach net [$block getNets] {
   }
 }
 
-# All edits are made before the incremental global-routing session opens. Inside it, the router
-# follows each edit, and joining two routed nets where a buffer is taken out (repair_timing's
-# unbuffering, the rebuffer strings) stopped it with GRT-0703 when the buffer's pin lay inside a
-# segment of the other net rather than at its end.
+# The edits are made inside the incremental global-routing session, so that the router takes every
+# net they create or change. Nothing may join two nets there: where a buffer is taken out, the
+# router joins the two nets' routes at the buffer's pins and stops with GRT-0703 when a pin lies
+# inside a segment rather than at its end. Repair therefore removes no buffers (and leaves the
+# rebuffer strings, which the routing stage has already taken out) and swaps no pins (a run of an
+# earlier flow stopped with GRT-0703 just after a swap). Edits made before the session opens are
+# worse: the router then gives none of the new nets a guide, and they stay unrouted.
+global_route -start_incremental
 if {$drv > 0} {
   repair_design_helper
 }
@@ -231,10 +235,8 @@ foreach name [slow_clock_leaves] {
 }
 puts "ECO: $leaf_buffers clock leaf buffers"
 
-repair_timing_helper
-source [file dirname [info script]]/rebuffer_strings.tcl
-remove_rebuffer_strings
-repair_timing_helper -skip_buffering
+repair_timing_helper -skip_buffer_removal -skip_pin_swap
+repair_timing_helper -skip_buffering -skip_buffer_removal -skip_pin_swap
 report_slack "after repair"
 
 # Only new and resized cells move; the rest keep their places and wires.
@@ -274,21 +276,8 @@ foreach net [$block getNets] {
   }
 }
 
-# The session opens on the edited netlist. One pin of each touched net is taken off and put back,
-# so that the router takes the net as changed and guides it again; its old wire goes.
-global_route -start_incremental
 set rewired 0
 dict for {name net} $touched {
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  } elseif {[llength [$net getBTerms]] > 0} {
-    set bterm [lindex [$net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $net
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -306,6 +295,23 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}[route_args]
 }
+
+# Every signal net with two pins or more must have a wire: a net that the router was never given
+# has none, and the detailed router does not report it.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "ECO: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 9]"
+}
+puts "ECO: every signal net has a wire"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
