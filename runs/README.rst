@@ -108,11 +108,20 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - 0 (router and KLayout)
      - std cells 787,861, die 2,902,862
    * - ``clean-checkout.rst``
-     - 2f9a4b5, bec5233
-     - clean checkouts: both stopped in ECO round 1 (GRT-0703); placement repeats at bec5233
+     - 2f9a4b5, bec5233, 676a203
+     - clean checkouts: two stopped in ECO round 1 (GRT-0703), one failed sign-off with 328 unrouted nets; placement repeats at bec5233
      - -1.229 at ECO start (bec5233)
      -
      - -0.065 (fast, ECO start)
      - none
      - 0 (router)
      -
+   * - ``route-5.rst``
+     - d0e995a (clean checkout, empty build folder)
+     - one ``make signoff`` from synthesis to the verdict: SIGNOFF PASS, recorded
+     - +0.087 (sign-off)
+     - 0
+     - +0.039 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 788,970, die 2,902,862

@@ -1,8 +1,8 @@
 Runs from a clean checkout
 ==========================
 
-Two runs of ``make signoff SIGNOFF_FLAGS=--record``, each in a fresh
-worktree with an empty build folder, 8 threads. Neither reached a verdict.
+Runs of ``make signoff SIGNOFF_FLAGS=--record``, each in a fresh worktree
+with an empty build folder, 8 threads.
 
 ================ ============================================================
 commit           result
@@ -23,22 +23,46 @@ bec5233          Repeaters of a cloned flop kept in the order found, ECO
                  net over fanout 8 and buffered 1 clock leaf, then stopped
                  again with GRT-0703 in the first iteration of
                  ``repair_timing``, whose moves were sizing and buffering.
+676a203          ECO edits made before the incremental global-routing session
+                 opens; changed nets found by their pin sets. Placement, clock
+                 tree and routed database identical to the bec5233 run's
+                 (same checksums of ``3_3_place_gp``, ``4_cts`` and
+                 ``5_route``). ECO round 1 from setup -1.229 ns to +0.147 ns
+                 by its own count (320 cells, 761 nets touched), round 2 from
+                 -0.141 ns to +0.081 ns. Sign-off ran and failed parasitics,
+                 routing and lvs: 328 signal nets without any wire, the new
+                 nets of round 1. The router, opened after the edits, gave
+                 them no guide, and the detailed router left them unrouted
+                 without a report. Stopped during drc once these were seen.
 ================ ============================================================
 
 A third build of bec5233 in another worktree, run to global placement,
 gave a database identical to the second run's (same checksum of
 ``3_3_place_gp.odb``; the synthesized netlists differ only in text), so
-placement now repeats. The ECO stage does not yet: it edits the netlist
-inside an incremental global-routing session on a routed database, and the
-router's update of a resized or swapped cell's pins can fail. The runs of
-``route-2.rst`` and ``route-4.rst`` passed the same stage by chance of which
-cells were touched.
+placement repeats.
 
-One rework was tried on the database of the bec5233 run and not committed:
-all edits first, then the incremental session, with one pin of each touched
-net connected again so that the router takes the net as changed. Repair then
-ran through (setup +0.168 ns and hold +0.050 ns by the ECO's own count, 320
-cells, 757 nets touched), but detailed routing stopped with DRT-0206: two nets
-(net15340, net15337) each had a pin that their guides did not reach. The
-next attempt should give every touched net new guides, for instance by
-routing them in a global-routing run of their own, before detailed routing.
+Cause of GRT-0703, read from the router's behaviour: inside an incremental
+global-routing session the router follows each netlist edit. Where a buffer
+is taken out (``repair_timing``'s unbuffering, or the removal of rebuffer
+strings), it joins the routes of the buffer's two nets at the buffer's pins,
+and stops with GRT-0703 when such a pin lies inside a segment of the route
+rather than at one of its ends. The runs of ``route-2.rst`` and
+``route-4.rst`` passed the same stage because no removed buffer met that
+case.
+
+Two reworks followed on the routed database of the bec5233 run (identical to
+later clean builds up to ``5_route``):
+
+- all edits before the session, then one pin of each touched net connected
+  again so that the router takes the net as changed (not committed): detailed
+  routing stopped with DRT-0206 on two nets (net15340, net15337) that kept
+  a wire not reaching one pin. The script then compared pin counts only, so
+  a net that traded one pin for another kept its old wire: the likely cause,
+  not traced further;
+  the same order, committed as 676a203 with nets judged by their pin sets,
+  left the 328 new nets without guides (the row above);
+- edits inside the session as before, but with no buffer removal and no pin
+  swap in the ECO's repair, nets judged by their pin sets, and the stage made
+  to fail on any signal net with two pins or more and no wire (d0e995a). The
+  same test, run alone, counted the 328 nets on the 676a203 database and
+  none on the database of ``route-4.rst``.
