@@ -73,3 +73,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_profile"
 max = 3200
+
+# outline fixed at RTL freeze: die 2,145.12 x 1,353.24 um, 52% starting utilization, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 2902900
