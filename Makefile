@@ -24,7 +24,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_rol
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
 ECO_SCRIPTS = flow/extract.tcl flow/eco.tcl
 
-.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views cts route eco gds signoff rtl-synthesized clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -145,6 +145,10 @@ clean-flow:
 
 FORCE:
 
-# hand-off views for chip integration, from the final database
+# hand-off views for chip integration, from the final database, and their check against each other
+# and the flat timing
 views: $(RESULTS)/6_final.gds
 	scripts/views.sh $(RESULTS)
+
+view-check: views
+	scripts/view_check.sh

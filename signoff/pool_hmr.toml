@@ -183,6 +183,14 @@ command = "scripts/rtl_synthesized.sh"
 says = "FAIL  rtl"
 needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/1_2_yosys.v"]
 
+[[fault]]
+patch = "tests/faults/view_topmetal2_obstruction.patch"
+build = "python3 tests/faults/view_topmetal2_obstruction.py"
+command = "scripts/view_check.sh"
+says = "FAIL  view check: LEF obstruction on TopMetal2"
+release = true
+needs = ["build/views/pool_hmr.lef", "build/views/pool_hmr_slow.lib", "build/views/pool_hmr_fast.lib", "build/views/pool_hmr.v", "build/views/pool_hmr.gds", "build/views/pool_hmr_func_slow.sdc", "build/views/pool_hmr_func_fast.sdc", "build/views/pool_hmr_slow.spef", "build/views/pool_hmr_fast.spef"]
+
 # inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"

@@ -1,64 +1,55 @@
-# Parasitics and timing model of one corner; the session loads that corner alone
+# Parasitics of one corner
 set corner $::env(VIEWS_CORNER)
 
-foreach lib $::env(VIEWS_LIBS) {
-  read_liberty $lib
-}
 read_db $::env(VIEWS_ODB)
 
 # parasitics
-# The kit's rules hold a single model, so both corners get the same nominal RC. A database before
-# routing has no wires to extract and is timed with placement estimates.
-if {$::env(VIEWS_PARASITICS) eq "extract"} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-  write_spef $::env(VIEWS_DIR)/pool_hmr_$corner.spef
-  read_spef $::env(VIEWS_DIR)/pool_hmr_$corner.spef
-} else {
-  source $::env(VIEWS_PLATFORM)/setRC.tcl
-  estimate_parasitics -placement
-}
-
-# constraints
-# The SDC is read as the flow reads it, with test_mode and scan_en free, so the model keeps the
-# arcs of both function and shift and the top can time either. The port budgets reference the
-# built tree, which the SDC's at_mean_arrival procedure measures once clock_tree_built is set.
-unset -nocomplain ::env(SIGNOFF_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-# write_timing_model adds source latency to every arc; the top gives its own.
-set_clock_latency -source 0 [all_clocks]
-
-# timing model
-report_worst_slack -max
-report_worst_slack -min
-write_timing_model -library_name pool_hmr_$corner -cell_name pool_hmr $::env(VIEWS_DIR)/pool_hmr_$corner.lib
-
-# supplies and footprint
-# write_timing_model lists VDD and VSS as plain inputs, which the LEF has as supplies: we make them
-# pg_pins at the library's nominal voltage, so that the views agree on the signal pins. Its area is
-# that of the cells; the top places the whole footprint, so the model takes the die's.
-set path $::env(VIEWS_DIR)/pool_hmr_$corner.lib
-set file [open $path]
-set text [read $file]
-close $file
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set area [format %.3f [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
-regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-set edits [list \
-  {(\n\s*area\s*:\s*)[0-9.]+\s*;?\n} "\\1$area;\n" \
-  {(library_features\(report_delay_calculation\);\n)} "\\1  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n" \
-  {pin\("VDD"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} \
-    "pg_pin(\"VDD\") {\n      pg_type : primary_power;\n      voltage_name : VDD;\n    }" \
-  {pin\("VSS"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} \
-    "pg_pin(\"VSS\") {\n      pg_type : primary_ground;\n      voltage_name : VSS;\n    }"]
-foreach {pattern replacement} $edits {
-  if {[regsub $pattern $text $replacement text] != 1} {
-    error "pool_hmr_$corner.lib: no match for $pattern"
+# Extracted as sign-off extracts: the cuts take the technology LEF's resistances (the database
+# carries the platform's 2 ohms a cut from its RC setup), and the nominal rules are scaled in
+# capacitance at each corner, by 1.12 at slow and 0.88 at fast. Only the wires in memory change.
+set tech [ord::get_db_tech]
+set file [open $::env(VIEWS_TECH_LEF)]
+set layer ""
+set cuts 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [$tech findLayer $layer] setResistance $ohms
+    puts "cut $layer: $ohms ohm"
+    incr cuts
+    set cut 0
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
   }
 }
-set file [open $path w]
-puts -nonewline $file $text
 close $file
+if {$cuts < 7} {
+  error "$::env(VIEWS_TECH_LEF): $cuts cut layers with a resistance, 7 expected"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEWS_RCX)
+set nominal $::env(VIEWS_DIR)/logs/pool_hmr_nominal_$corner.spef
+write_spef $nominal
+
+# The corner's file differs from the nominal one only in the capacitance unit.
+set spef $::env(VIEWS_DIR)/pool_hmr_$corner.spef
+set input [open $nominal]
+set output [open $spef w]
+set units 0
+while {[gets $input line] >= 0} {
+  if {[string match "\*C_UNIT *" $line]} {
+    set line "*C_UNIT $::env(VIEWS_CAP_SCALE) PF"
+    incr units
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $nominal
+if {$units != 1} {
+  error "$nominal: $units capacitance units"
+}
