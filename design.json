@@ -40,7 +40,8 @@
       "+test=contention +seed=7",
       "+test=apb +seed=8",
       "+test=arith +seed=9",
-      "+test=disable +seed=10"
+      "+test=disable +seed=10",
+      "+test=update_drain +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

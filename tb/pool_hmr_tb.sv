@@ -90,10 +90,12 @@ module pool_hmr_tb;
     end
   end
 
+  localparam real PCLK_PERIOD = 20.0;
+
   initial begin
     pclk = 1'b0;
     #3.7;
-    forever #10.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
   // Design
@@ -177,6 +179,7 @@ module pool_hmr_tb;
   longint model_nodata;
   config_t last_match_config;
   logic [3:0] heads_off;
+  config_t judged_configs [int];
   bit debug_lines;
   longint columns_with_data;
 
@@ -320,6 +323,56 @@ module pool_hmr_tb;
     end
   end
 
+  // Edge times of port events, for cases that place an access at a chosen core cycle.
+  // Handshakes are sampled a quarter period ahead of the edge that takes them, away from
+  // both edges, and timed at that edge.
+  real core_rise_time;
+  real pclk_rise_time;
+  real close_time;
+  real update_time;
+  real line_first_times [$];
+  real line_last_times [$];
+  bit close_next = 0;
+  bit first_beat_next = 0;
+  bit last_beat_next = 0;
+  bit update_next = 0;
+
+  always @(negedge clk_core) begin
+    #(core_period / 4.0);
+    close_next = 0;
+    for (int h = 0; h < 4; h++)
+      if (head_tvalid[h] === 1'b1 && head_tready[h] === 1'b1 && head_tlast[h] === 1'b1)
+        close_next = 1;
+    first_beat_next = line_tvalid === 1'b1 && line_tready === 1'b1 && line_beat_count == 0;
+    last_beat_next = line_tvalid === 1'b1 && line_tready === 1'b1 && line_tlast === 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    core_rise_time = $realtime;
+    if (close_next)
+      close_time = $realtime;
+    if (first_beat_next)
+      line_first_times.push_back($realtime);
+    if (last_beat_next)
+      line_last_times.push_back($realtime);
+    close_next = 0;
+    first_beat_next = 0;
+    last_beat_next = 0;
+  end
+
+  always @(negedge pclk) begin
+    #(PCLK_PERIOD / 4.0);
+    update_next = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b1 &&
+                  {apb_paddr[11:2], 2'b00} == ADDR_CTRL && apb_pwdata[0] === 1'b1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+    if (update_next)
+      update_time = $realtime;
+    update_next = 0;
+  end
+
   always @(negedge pclk) begin
     if (armed_apb && !presetn && apb_edges_in_reset >= 1 && apb_pready !== 1'b0)
       fail("apb_pready high during presetn");
@@ -426,6 +479,7 @@ module pool_hmr_tb;
     end
 
     if (candidates.size() > 0) begin
+      judged_configs[lines_received] = candidates[match];
       for (int h = 0; h < 4; h++)
         if (candidates[match].head_enable[h] && heads[h].closed.size() > 0)
           void'(heads[h].closed.pop_front());
@@ -2468,6 +2522,223 @@ module pool_hmr_tb;
     check_counters("disable");
   endtask
 
+  // Update during a line's drain
+
+  // Four short profiles that bracket every column but 0; head 3 ends on a plain point,
+  // so that its closing beat can be released at a chosen edge
+  function automatic void send_drain_profiles();
+    beat_t beats [$];
+    shape_t s;
+    for (int h = 0; h < 4; h++) begin
+      s = plain_shape(24, 100 + 4000 * h, 23000);
+      s.z_start = int'($urandom_range(4000)) - 2000;
+      s.z_walk = 400;
+      build_profile(s, beats);
+      if (h == 3)
+        beats[beats.size() - 1].last = 0;
+      send(h, beats);
+    end
+    lines_expected++;
+  endfunction
+
+  function automatic real next_pclk_rise(real after);
+    return pclk_rise_time + PCLK_PERIOD * ($floor((after - pclk_rise_time) / PCLK_PERIOD) + 1.0);
+  endfunction
+
+  // Picks the core edge that takes the closing beat and the pclk edge that completes the UPDATE
+  // write, offset core cycles after it. The server drives psel at the first pclk fall after a
+  // request is posted and completes the write 1.5 periods later.
+  task automatic plan_drain_update(int offset, output real close_at, output real update_at);
+    real now_time;
+    now_time = $realtime;
+    close_at = core_rise_time + 2.0 * core_period;
+    forever begin
+      update_at = next_pclk_rise(close_at + offset * core_period);
+      if (update_at < close_at + (offset + 1) * core_period && update_at - 2.25 * PCLK_PERIOD > now_time + 0.5)
+        break;
+      close_at += core_period;
+    end
+  endtask
+
+  task automatic test_update_drain();
+    localparam int START_SPAN = 16;
+    localparam int DRAIN_BEFORE = 40;
+    localparam int DRAIN_AFTER = 8;
+    localparam int STRIDE = 200;
+    config_t cfg [2];
+    int offsets [$];
+    int measured [$];
+    bit busy_copy [$];
+    real close_times [$];
+    int base;
+    int first_offset;
+    int window;
+    int late_new;
+    int early_old;
+    int start_count;
+    int drain_count;
+    int other_count;
+    int covered [int];
+    logic [31:0] status;
+    longint start;
+
+    note("case: UPDATE completing in each cycle of a line's drain");
+    cfg[0] = base_config();
+    cfg[0].gap_limit = 20'h06000;
+    cfg[1] = cfg[0];
+    for (int h = 0; h < 4; h++) begin
+      cfg[0].gain[h] = 18'h0C000 + 18'h01000 * h;
+      cfg[0].offset[h] = 16'(50 + 30 * h);
+      cfg[1].gain[h] = 18'h15000 + 18'h00800 * h;
+      cfg[1].offset[h] = 16'(-120 - 45 * h);
+    end
+    configure(cfg[0]);
+    base = lines_received;
+
+    // a line without an update sets where the walk ends and the output starts
+    send_drain_profiles();
+    wait_sources_empty(4000);
+    send_close(3);
+    wait_core(4);
+    close_times.push_back(close_time);
+    send_drain_profiles();
+    wait_lines(base + 1);
+    first_offset = int'($floor((line_first_times[base] - close_times[0]) / core_period + 0.5));
+    window = int'($floor((line_last_times[base] - close_times[0]) / core_period + 0.5));
+    note($sformatf("drain: first line beat %0d and last %0d core cycles after the closing beat", first_offset,
+                   window));
+    for (int o = 0; o < window; o++)
+      if (o < START_SPAN || (o >= first_offset - DRAIN_BEFORE && o <= first_offset + DRAIN_AFTER) ||
+          o % STRIDE == 0 || o == window - 1)
+        offsets.push_back(o);
+
+    // line base + 1 + k drains with cfg[k % 2] while the UPDATE to the other lands
+    for (int k = 0; k < offsets.size(); k++) begin
+      config_t next;
+      real close_at;
+      real update_at;
+      next = cfg[(k + 1) % 2];
+
+      for (int h = 0; h < 4; h++) begin
+        reg_write(12'(ADDR_GAIN + 8 * h), {14'h0, next.gain[h]});
+        reg_write(12'(ADDR_OFFSET + 8 * h), {16'h0, next.offset[h]});
+      end
+      status_expect(STATUS_CONFIG_DIRTY, 1, "new gain and offset written");
+
+      // walker and pipeline idle once the previous line has begun to leave
+      wait_sources_empty(4000);
+      while (line_first_times.size() < base + k + 1)
+        @(negedge clk_core);
+      wait_core(2);
+
+      plan_drain_update(offsets[k], close_at, update_at);
+      fork
+        begin
+          #(close_at - 0.75 * core_period - $realtime);
+          send_close(3);
+        end
+        begin
+          #(update_at - 2.25 * PCLK_PERIOD - $realtime);
+          request_update();
+        end
+      join
+      candidates.push_back(next);
+      if (close_time < close_at - 0.01 || close_time > close_at + 0.01)
+        fail($sformatf("closing beat accepted at %0t, planned for %0.3f ns", close_time, close_at));
+      close_times.push_back(close_time);
+      measured.push_back(int'($floor((update_time - close_time) / core_period)));
+      if (measured[k] != offsets[k])
+        fail($sformatf("UPDATE completed %0d core cycles after the closing beat, planned %0d", measured[k],
+                       offsets[k]));
+
+      // STATUS must not show the copy done while the core is busy, unless the copy went ahead
+      // of the line start, which is judged once the line has arrived
+      busy_copy.push_back(0);
+      start = apb_cycle;
+      forever begin
+        read_status(status);
+        if (!status[STATUS_UPDATE_PENDING] && !status[STATUS_CORE_IDLE] && !busy_copy[k]) begin
+          busy_copy[k] = 1;
+          if (offsets[k] >= START_SPAN)
+            fail($sformatf("UPDATE at offset %0d: STATUS %h shows the copy done while the core is busy", offsets[k],
+                           status));
+        end
+        if (!status[STATUS_UPDATE_PENDING] && status[STATUS_CONFIG_LOADED])
+          break;
+        if (apb_cycle - start > 2000) begin
+          fail($sformatf("copy requested at offset %0d never landed, STATUS %h", offsets[k], status));
+          break;
+        end
+      end
+      send_drain_profiles();
+    end
+    send_close(3);
+    settle("update in drain");
+    while (candidates.size() > 1)
+      void'(candidates.pop_front());
+
+    // Each line against the configuration it had to use. An UPDATE seen before the walker starts
+    // the line lands first, so the line takes the new configuration whole.
+    late_new = -1;
+    early_old = window;
+    start_count = 0;
+    drain_count = 0;
+    other_count = 0;
+    if (judged_configs[base] != cfg[0])
+      fail($sformatf("line %0d did not take the first configuration", base));
+    for (int k = 0; k < offsets.size(); k++) begin
+      int line;
+      int length;
+      bit took_new;
+      line = base + 1 + k;
+      length = int'($floor((line_last_times[line] - close_times[k + 1]) / core_period + 0.5));
+      if (measured[k] < 0 || measured[k] >= length)
+        fail($sformatf("line %0d: UPDATE at offset %0d lies outside its drain of %0d cycles", line, measured[k],
+                       length));
+      took_new = judged_configs[line] == cfg[(k + 1) % 2];
+      if (!took_new && judged_configs[line] != cfg[k % 2])
+        fail($sformatf("line %0d matched neither configuration", line));
+      else if (took_new) begin
+        if (measured[k] >= START_SPAN)
+          fail($sformatf("line %0d took the new configuration from an UPDATE %0d cycles into its drain", line,
+                         measured[k]));
+        if (measured[k] > late_new)
+          late_new = measured[k];
+      end else begin
+        if (length != window)
+          fail($sformatf("line %0d: last beat %0d cycles after its closing beat, expected %0d", line, length,
+                         window));
+        if (busy_copy[k] && measured[k] < START_SPAN)
+          fail($sformatf("UPDATE at offset %0d: STATUS showed the copy done while the core was busy",
+                         measured[k]));
+        if (measured[k] < early_old)
+          early_old = measured[k];
+      end
+      covered[measured[k]] = 1;
+    end
+    if (judged_configs[base + 1 + offsets.size()] != cfg[offsets.size() % 2])
+      fail("the line after the last UPDATE kept the old configuration");
+    if (late_new >= early_old)
+      fail($sformatf("lines took the new configuration up to offset %0d and the old one from %0d", late_new,
+                     early_old));
+
+    foreach (covered[o])
+      if (o < START_SPAN)
+        start_count++;
+      else if (o >= first_offset - DRAIN_BEFORE && o <= first_offset + DRAIN_AFTER)
+        drain_count++;
+      else
+        other_count++;
+    if (start_count != START_SPAN || drain_count != DRAIN_BEFORE + DRAIN_AFTER + 1)
+      fail($sformatf("offsets missed: %0d of %0d at the line start, %0d of %0d around the pipeline drain",
+                     start_count, START_SPAN, drain_count, DRAIN_BEFORE + DRAIN_AFTER + 1));
+    note($sformatf("update in drain: %0d offsets of %0d, every cycle of 0 to %0d and of %0d to %0d, %0d more",
+                   covered.num(), window, START_SPAN - 1, first_offset - DRAIN_BEFORE, first_offset + DRAIN_AFTER,
+                   other_count));
+    note($sformatf("update in drain: lines took the new configuration up to offset %0d, the old one from %0d",
+                   late_new, early_old));
+  endtask
+
   // Main
 
   initial begin
@@ -2519,6 +2790,7 @@ module pool_hmr_tb;
       "apb": test_apb();
       "arith": test_arith();
       "disable": test_disable();
+      "update_drain": test_update_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
