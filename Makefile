@@ -140,6 +140,11 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 four-state:
 	scripts/four_state.sh
 
+# equivalence proof of the sort window's surviving control mutant
+.PHONY: formal
+formal:
+	formal/run.sh
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 
