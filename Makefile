@@ -22,9 +22,9 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
-ECO_SCRIPTS = flow/extract.tcl flow/eco.tcl
+ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl
 
-.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff rtl-synthesized clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff release rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -96,9 +96,13 @@ $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco
 	ECO_INPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_ESTIMATE=global_routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_INPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract
-	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_ESTIMATE=placement $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	@# Round 1's estimate against the extraction of its result is a figure for the run record, not a
+	@# gate: the own checks hold the last round's estimate to sign-off's timing.
+	python3 scripts/eco_correlation.py $(REPORTS)/5_4_eco_endpoints_end.rpt $(REPORTS)/5_5_eco_endpoints_start.rpt \
+	  --label "round 1 against its extraction" | tee $(REPORTS)/5_5_eco_correlation.txt || true
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb
 	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
@@ -112,6 +116,22 @@ signoff: $(RESULTS)/6_final.gds
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
 	if [ -f scripts/own_checks.sh ]; then bash scripts/own_checks.sh || status=1; fi; \
 	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
+	exit $$status
+
+# Release 1.0: the flow to GDS, the hand-off views and their check, sign-off with the release bars
+# (nothing may be open, and the planted fault of the view check runs too), the own checks, the rtl
+# check on the synthesized netlist and the mutant proof. Each step runs whatever the ones before
+# gave, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+release: $(RESULTS)/6_final.gds
+	@status=0; \
+	scripts/views.sh $(RESULTS) || status=1; \
+	scripts/view_check.sh || status=1; \
+	signoff run signoff/pool_hmr.toml -j 8 --release $(SIGNOFF_FLAGS) || status=$$?; \
+	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: pass"; fi; \
 	exit $$status
 
 # Sign-off's rtl check on the synthesized netlist: with equiv it stands in for the same check on the

@@ -2,7 +2,9 @@
 # repair of what is left, incremental routing. Reads ECO_INPUT.odb and writes ECO_OUTPUT.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
+set_estimate_rc_by_corner
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -10,9 +12,16 @@ set block [ord::get_db_block]
 # (EST-0104), and the round ends with new fill anyway.
 remove_fillers
 
-# Extracted parasitics on the routed nets. The placement estimate underneath serves the nets that
-# repair creates or changes; without it they would have no wire at all and look fast.
-estimate_parasitics -placement
+# Extracted parasitics on the routed nets, over an estimate for the nets that repair creates or
+# changes. A placement estimate draws those nets straight across the SRAM strips, which no vertical
+# layer crosses (Metal4 is blocked by the SRAMs, Metal5 runs horizontally, TopMetal1 carries the
+# supply), so they detour round the strip's end: one net estimated at 46 fF came out at 274 fF,
+# with 1,238 um of wire for 250 um between its pins. The first round therefore estimates from
+# global routes, which the router keeps up to date in the incremental session. The second round
+# estimates by placement: its database's guides no longer reach every pin of some nets, and repair
+# stopped there (RSZ-0074).
+global_route -start_incremental
+estimate_parasitics -$::env(ECO_ESTIMATE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
 }
@@ -36,6 +45,26 @@ proc route_args {} {
 }
 
 report_slack "start"
+
+# Slack of every setup endpoint at the slow corner and every hold endpoint at the fast one, so that
+# the round's estimate can be set against the extraction that follows it and against sign-off
+# (scripts/eco_correlation.py). Setup is taken as sign-off's function mode times it, with every
+# scan mux on D and the reset synchronizers in the path; the flow's mode, with both pins free, adds
+# paths that only mix the two modes. Hold stays in the flow's mode, which holds the hold paths of
+# function and shift together.
+proc write_endpoints {label} {
+  set path $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_endpoints_$label.rpt
+  set mode_pins [get_ports {test_mode scan_en}]
+  sta::redirect_file_begin $path
+  set_case_analysis 0 $mode_pins
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end \
+    -scenes slow -digits 4
+  unset_case_analysis $mode_pins
+  report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end \
+    -scenes fast -digits 4
+  sta::redirect_file_end
+}
+write_endpoints start
 
 # Signal nets over the library's fanout limit of 8, counted here because the timer counts antenna
 # diodes as loads (sign-off sets them aside) and its own count crashes on this database. A long-wire
@@ -106,6 +135,8 @@ set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation
   + [llength $fanout_nets] + [llength $clock_leaves]}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv == 0} {
   puts "ECO: nothing to repair"
+  write_endpoints end
+  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
@@ -143,7 +174,6 @@ foreach net [$block getNets] {
 # rebuffer strings, which the routing stage has already taken out) and swaps no pins (a run of an
 # earlier flow stopped with GRT-0703 just after a swap). Edits made before the session opens are
 # worse: the router then gives none of the new nets a guide, and they stay unrouted.
-global_route -start_incremental
 if {$drv > 0} {
   repair_design_helper
 }
@@ -238,6 +268,7 @@ puts "ECO: $leaf_buffers clock leaf buffers"
 repair_timing_helper -skip_buffer_removal -skip_pin_swap
 repair_timing_helper -skip_buffering -skip_buffer_removal -skip_pin_swap
 report_slack "after repair"
+write_endpoints end
 
 # Only new and resized cells move; the rest keep their places and wires.
 set locked {}

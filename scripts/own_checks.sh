@@ -44,6 +44,14 @@ check "fanout" 20 '^(pass|FAIL)  fanout' python3 scripts/fanout_sinks.py "$odb"
 check "layout" 60 '^(pass|FAIL)  layout' scripts/layout_check.sh "$odb" "$gds"
 check "four state" 30 '^FOUR-STATE ' scripts/four_state.sh
 
+# The ECO's last estimate against sign-off's timing of the same layout: setup at slow and hold at
+# fast, each endpoint at its worst over the modes
+timing=build/signoff/pool_hmr/timing
+check "eco correlation" 5 '^(pass|FAIL)  eco correlation' python3 scripts/eco_correlation.py \
+  build/orfs/reports/ihp-sg13g2/pool_hmr/base/5_5_eco_endpoints_end.rpt \
+  $timing/func/slow_1p08V_125C/sta.tsv $timing/shift/slow_1p08V_125C/sta.tsv \
+  $timing/func/fast_1p32V_m40C/sta.tsv $timing/shift/fast_1p32V_m40C/sta.tsv
+
 # A clock-path slew limit in the constraints would need a check of its own here.
 if grep -Eq '^[^#]*set_max_transition.*-clock_path' flow/pool_hmr.sdc; then
   echo "FAIL  clock slew: flow/pool_hmr.sdc sets a clock-path transition limit, and no own check measures it"
