@@ -531,12 +531,12 @@ module pool_hmr #(
   // them, and no column reads them before then.
   a_shadow_stable: assert property (
     @(posedge clk_core) disable iff (!rst_core_sync_n)
-      (u_walker.state != u_walker.IDLE || flush || column_valid || (|front_present)
-       || u_interp.stage0_valid || u_interp.stage1_valid || u_interp.stage2_valid
-       || u_interp.stage3_valid || u_interp.stage4_valid || u_interp.stage5_valid
-       || u_interp.stage6_valid || u_interp.stage7_valid || u_interp.stage8_valid
-       || u_interp.stage9_valid || u_interp.stage10_valid)
-      |=> $stable(u_core_regs.shadow)
+      !($past(u_walker.state != u_walker.IDLE || flush || column_valid || (|front_present)
+              || u_interp.stage0_valid || u_interp.stage1_valid || u_interp.stage2_valid
+              || u_interp.stage3_valid || u_interp.stage4_valid || u_interp.stage5_valid
+              || u_interp.stage6_valid || u_interp.stage7_valid || u_interp.stage8_valid
+              || u_interp.stage9_valid || u_interp.stage10_valid)
+        && !$stable(u_core_regs.shadow))
   ) else $error("shadow configuration changed with a column in flight");
 
 endmodule
