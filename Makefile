@@ -121,12 +121,13 @@ signoff: $(RESULTS)/6_final.gds
 # Release 1.0: the flow to GDS, the hand-off views and their check, sign-off with the release bars
 # (nothing may be open, and the planted fault of the view check runs too), the own checks, the rtl
 # check on the synthesized netlist and the mutant proof. Each step runs whatever the ones before
-# gave, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# gave, and any failure fails the target. A release compares its figures with runs/signoff.csv and
+# cannot renew it: record first with 'make signoff SIGNOFF_FLAGS=--record' on the same build.
 release: $(RESULTS)/6_final.gds
 	@status=0; \
 	scripts/views.sh $(RESULTS) || status=1; \
 	scripts/view_check.sh || status=1; \
-	signoff run signoff/pool_hmr.toml -j 8 --release $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run signoff/pool_hmr.toml -j 8 --release || status=$$?; \
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
