@@ -22,7 +22,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
-ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/spef_without.py
+ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl
 
 .PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff release rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:

@@ -18,8 +18,8 @@ remove_fillers
 # supply), so they detour round the strip's end: one net estimated at 46 fF came out at 274 fF,
 # with 1,238 um of wire for 250 um between its pins. The first round therefore estimates from
 # global routes, which the router keeps up to date in the incremental session. The second round
-# estimates by placement: its database keeps guides that no longer reach every pin of some nets,
-# where repair_design stopped (RSZ-0074) and the estimate left wires out (EST-0026).
+# estimates by placement: its database's guides no longer reach every pin of some nets, and repair
+# stopped there (RSZ-0074).
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_ESTIMATE)
 foreach corner {slow fast} {
@@ -267,45 +267,6 @@ puts "ECO: $leaf_buffers clock leaf buffers"
 
 repair_timing_helper -skip_buffer_removal -skip_pin_swap
 repair_timing_helper -skip_buffering -skip_buffer_removal -skip_pin_swap
-
-# Repair estimates every net that it tries, and a trial that it undoes leaves the net estimated: in
-# one round an unchanged net came out at 11.8 fF against 9.2 fF extracted, 42 ps on its path. Nets
-# that leave repair with the same pins, on cells of the same master and place, take their extracted
-# parasitics again.
-proc changed_nets {} {
-  set block [ord::get_db_block]
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set changed [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $::pins_before $name]
-        || [dict get $::pins_before $name] ne [net_pins $net])} {
-      dict set changed $name $net
-    }
-  }
-  return $changed
-}
-set changed_list $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_changed_nets.txt
-set file [open $changed_list w]
-puts $file [join [dict keys [changed_nets]] "\n"]
-close $file
-foreach corner {slow fast} {
-  set unchanged $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unchanged_$corner.spef
-  puts [exec python3 [file dirname [info script]]/spef_without.py \
-    $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef $changed_list $unchanged]
-  read_spef -corner $corner $unchanged
-}
 report_slack "after repair"
 write_endpoints end
 
@@ -325,7 +286,26 @@ foreach inst $locked {
 }
 
 # New wires for every net that gained or lost a pin or touches a new, resized or moved cell.
-set touched [changed_nets]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 
 set rewired 0
 dict for {name net} $touched {
