@@ -139,3 +139,63 @@ second review of the plan.
        reset with ``rst_core_n`` and all sources to restart on the same
        profile. The design is unchanged.
      - ``review``, ``resets_core``
+
+
+Findings on the signed-off layout
+---------------------------------
+
+The layout of the run record route-5 and the repository were read again
+before release 1.0. Each finding below names the test or run that covers it
+now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 22
+
+   * - #
+     - finding
+     - action
+     - covered by
+   * - 17
+     - The rebalanced pipeline (commit eadf77a) reads gain and offset one
+       stage earlier. A copy into the shadow bank is safe only because
+       ``core_idle`` covers the walker, the bracket registers and every
+       interpolation stage, and nothing checked that.
+     - Assertion ``a_shadow_stable`` in the top: the shadow configuration
+       never changes after a cycle with a column in the walker, a prefetch
+       front or any stage. A directed run completes an ``UPDATE`` at every
+       cycle of the line start and of the pipeline drain and checks both
+       lines against the model. Neither found a fault.
+     - every bench run; ``update_drain``
+   * - 18
+     - The one surviving control mutant (``not_above[0]`` stuck at 1 in the
+       sort window's eviction mode) was called equivalent by reading only.
+     - SymbiYosys proves the mutated sort window equivalent to the original
+       by k-induction (``make formal``).
+     - run record mutant-proof
+   * - 19
+     - After the first ECO round the flow estimated setup +0.060 ns, and the
+       extraction of the same database measured -0.367 ns. Nets that repair
+       changed were estimated as straight wires across the SRAM strips,
+       which the router has to go round.
+     - The first round estimates changed nets from their global routes, with
+       sign-off's corner scales and cut resistances: its worst endpoint now
+       lies 130 ps from the extraction rather than 430 ps. An own check holds
+       the last round's estimate to sign-off's timing within 50 ps. The
+       largest difference is 69 ps, 31 of the 100 worst setup endpoints lie
+       further than 50 ps, and the item stays open.
+     - run records eco-correlation and release-1.0; own check
+       ``eco correlation``
+   * - 20
+     - The hand-off SDC read the sign-off tool's helper file, which a chip
+       team does not have.
+     - The views script writes an SDC per mode and corner with every port
+       budget resolved to a number, and checks that OpenSTA reads it alone
+       and finds the same slacks.
+     - ``make views``
+   * - 21
+     - Nothing checked the views against each other or against the layout's
+       timing.
+     - An own view check compares pins, size, TopMetal2 and per-group slack
+       of the timing models against flat timing, with a planted fault.
+     - ``make view-check``; run record release-1.0

@@ -2,47 +2,73 @@ Pool-HMR integration notes
 ==========================
 
 Pool-HMR is delivered as one hard macro, ``pool_hmr``, for the chip's top
-level. This note says what the chip must provide around it. Signals and
-registers are specified in the interface document (Pool-HMR interface), and
-the function in the Pool-HMR specification.
+level. This note says what the chip must provide around it and what the
+hand-off views are. Signals and registers are specified in the interface
+document (Pool-HMR interface), and the function in the Pool-HMR
+specification.
 
-The block is not signed off yet. The README lists what is open, and the views
-below are built by ``make views`` from the best routed database.
+Release 1.0 is commit ec884ed. Its build gave SIGNOFF PASS with the release
+bars and met every target of the specification; one of the project's own
+checks, on the flow's timing estimate, missed, so the README lists the
+release as not signed off. Every figure and view below comes from that build
+(run record release-1.0).
 
 
-Views
+Outline and pins
+----------------
+
+============================ ===========================================
+item                         value
+============================ ===========================================
+die                          2,145.12 x 1,353.24 um (2,902,862 um2)
+core (rows)                  9.60 to 2,135.52 um by 11.34 to 1,341.90 um
+origin                       lower left corner of the die at (0, 0)
+signal layers                Metal2 to Metal5, pins on Metal2 and Metal3
+TopMetal2                    not used anywhere in the block
+============================ ===========================================
+
+Pins sit on the die edge, grouped by interface. Positions are pin centres
+in um, taken from the final database.
+
+=============================================== ====== ======= ======================
+pins                                            edge   layer   span
+=============================================== ====== ======= ======================
+``head0_*`` (51: tdata, tvalid, tlast, tready)  west   Metal3  y 35.7 to 223.4
+``head1_*``                                     west   Metal3  y 319.2 to 506.9
+``head2_*``                                     west   Metal3  y 848.4 to 1,036.1
+``head3_*``                                     west   Metal3  y 1,131.9 to 1,319.6
+``line_tdata[63:0]``                            east   Metal3  y 511.6 to 829.1
+``line_tvalid``, ``line_tlast``, ``line_tready`` east   Metal3  y 834.1 to 844.2
+``scan_in[7:0]``, ``test_mode``, ``scan_en``    north  Metal2  x 1,106.4 to 1,210.1
+``scan_out[7:0]``                               north  Metal2  x 1,221.6 to 1,302.2
+``rst_core_n``, ``clk_core``                    north  Metal2  x 1,313.8, 1,325.3
+``pclk``, ``presetn``                           north  Metal2  x 1,355.5, 1,364.6
+``apb_psel``, ``apb_penable``, ``apb_pwrite``   north  Metal2  x 1,373.3 to 1,391.5
+``apb_paddr[11:0]``                             north  Metal2  x 1,400.2 to 1,499.0
+``apb_pwdata[31:0]``                            north  Metal2  x 1,508.2 to 1,786.1
+``apb_pready``, ``apb_pslverr``                 north  Metal2  x 1,795.2, 1,803.8
+``apb_prdata[31:0]``                            north  Metal2  x 1,813.0 to 2,090.9
+=============================================== ====== ======= ======================
+
+The head bands face the four sort-buffer SRAMs, head 0 lowest, so the
+peak-detect blocks for the heads belong on the west side. The line stream
+leaves on the east side next to the two line SRAMs.
+
+
+Power
 -----
 
-=================== =========================================================
-view                use
-=================== =========================================================
-GDS                 the layout, kit cells and SRAMs by reference
-LEF                 abstract for placement and routing at the top
-Liberty, slow       timing at 1.08 V, 125 C, written with only that corner
-                    loaded
-Liberty, fast       timing at 1.32 V, -40 C, written likewise
-netlist             the final Verilog netlist
-SPEF                extracted parasitics, slow and fast
-SDC                 the block's constraints, modes ``func`` and ``shift``
-=================== =========================================================
+Supplies ``VDD`` and ``VSS`` come out as TopMetal1 stripes over the full
+height of the die, 28 of each, 4 um wide at a 75.6 um pitch. The first
+``VSS`` stripe starts at x = 72.2 um and the first ``VDD`` stripe at x = 86.2
+um, so the two stripes of a pair are 10 um apart. The chip's TopMetal2 grid
+runs over the block and drops vias onto these stripes. Keep TopMetal2 lines
+that are wider than 5 um and run side by side for over 50 um at least 5 um
+apart, as the kit requires.
 
-
-Outline, pins and power
------------------------
-
-The core is about 2,175 by 1,361 um. Head ports sit on the west edge in four
-bands, head 0 lowest, the line stream on the east edge, and APB, test, clock
-and reset pins on the north edge. Signal pins are on Metal2 to Metal5, so the
-top can reach them from its own routing without crossing the block.
-
-Supplies ``VDD`` and ``VSS`` come out as TopMetal1 stripes over the whole
-height of the block, 4 um wide at a 75.6 um pitch, each pair 10 um apart. The
-block has no TopMetal2 shape, so the chip's TopMetal2 grid runs over it and
-drops vias onto these stripes. Keep TopMetal2 lines that are wider than 5 um
-and run side by side for over 50 um at least 5 um apart, as the kit requires.
-The block's static IR drop limit is 3% per rail, fed at the TopMetal1
-stripes; the chip's own drop down to those stripes adds to it, so the chip
-must budget its share separately.
+The block's static IR drop, fed at the TopMetal1 stripes, is 0.073% per
+rail in the release build, against the specification's 3%. The chip's own drop down to those stripes adds
+to it and must be budgeted separately.
 
 
 Clocks and resets
@@ -50,41 +76,134 @@ Clocks and resets
 
 ``clk_core`` (120 MHz) and ``pclk`` (50 MHz) are asynchronous to each other,
 and every crossing inside the block is synchronized. The chip must not time
-paths between them. Both clock pins are on the north edge; the block's own
-trees start there, so the top should deliver a clean edge with the slew that
-the Liberty model was characterized for.
+paths between them. Both clock pins are on the north edge, and the block's
+own trees start there.
+
+The clock insertion delay from each clock pin to the registers, from the
+final database with parasitics extracted as sign-off extracts them, in
+function mode (the port driven by ``sg13g2_buf_2``):
+
+======== ====== ========= ========= ========= ===========================
+clock    corner min (ns)  mean (ns) max (ns)  reference register, early
+                                              and late arrival (ns)
+======== ====== ========= ========= ========= ===========================
+clk_core slow   2.419     2.775     3.321     2.637, 2.914
+pclk     slow   1.149     1.173     1.194     1.115, 1.232
+clk_core fast   1.036     1.197     1.560     1.137, 1.257
+pclk     fast   0.477     0.489     0.498     0.465, 0.513
+======== ====== ========= ========= ========= ===========================
+
+The SRAM clock pins are hung earlier on the tree than the registers and are
+not in these figures. The timing models carry this latency inside their
+arcs, so the chip's tree should balance the block's clock pin like any other
+sink pin and does not add the figures above again.
 
 ``rst_core_n`` and ``presetn`` are asynchronous, active low, and each must be
-held low for at least 80 ns. The four head sources and the frame assembly
-must be reset together with ``rst_core_n``, and the sources must then start on
-the same profile (see the interface document, section Resets).
+held low for at least 80 ns (the interface document, section Resets). Each is
+released inside the block through a two-flop synchronizer of its own domain.
+The four head sources and the frame assembly must be reset together with
+``rst_core_n``, and the sources must then start on the same profile.
 
 
 Port timing
 -----------
 
-The block was built against these budgets, counted from the mean clock
-arrival at the block's registers:
+The block was built and signed off against these budgets, counted from the
+mean clock arrival at the block's registers:
 
 =================== ============== =============================================
-ports               budget          reason
+ports               budget         reason
 =================== ============== =============================================
-``head<h>_*``       3.75 ns in/out  the peak-detect block is adjacent
-``line_*``          5.4 ns in/out   frame assembly is across the die
-``apb_*``           8 ns in/out     40% of ``pclk``
-``scan_*``          16 ns in/out    shift at 25 MHz
+``head<h>_*``       3.75 ns in/out the peak-detect block is adjacent
+``line_*``          5.4 ns in/out  frame assembly is across the die
+``apb_*``           8 ns in/out    40% of ``pclk``
+``scan_*``          16 ns in/out   shift at 25 MHz
 =================== ============== =============================================
 
-Inputs are assumed to be driven like ``sg13g2_buf_2``; outputs drive 10 fF, or
-20 fF on the line stream.
+Inputs are assumed to be driven like ``sg13g2_buf_2``. Outputs drive 10 fF,
+or 20 fF on the line stream.
+
+At the block's clock pin a budget becomes a plain number: an input's maximum
+delay is the budget plus the late arrival at the reference register (the
+register nearest the mean), its minimum delay is the early arrival, and an
+output's maximum delay is the budget less the late arrival. For ``head<h>_*``
+inputs at the slow corner that gives 3.75 + 2.914 = 6.664 ns. The hand-off
+SDC files carry these numbers for each mode and corner.
+
+
+Views
+-----
+
+``make views`` writes the views from the final database, and
+``make view-check`` checks them. ``make release`` runs both on the release
+build.
+
+========================== =====================================================
+view                       how it was made
+========================== =====================================================
+``pool_hmr.gds``           the final layout, kit cells and SRAMs by reference,
+                           no metal fill
+``pool_hmr.lef``           OpenROAD's abstract; every layer the block uses is
+                           blocked over the whole die, supply pins on TopMetal1
+``pool_hmr_slow.lib``      timing model at 1.08 V, 125 C, written in a session
+                           with only that corner loaded, setup and hold values
+                           recomputed with the 5% derates
+``pool_hmr_fast.lib``      the same at 1.32 V, -40 C
+``pool_hmr.v``             final netlist without physical cells
+``pool_hmr_pg.v``          final netlist with supply pins
+``pool_hmr_slow.spef``,    parasitics extracted as sign-off extracts them (the
+``pool_hmr_fast.spef``     technology LEF's cut resistances, capacitance x 1.12
+                           and x 0.88)
+``pool_hmr_func_slow.sdc`` constraints of mode ``func`` at the slow corner, port
+                           budgets resolved to numbers; also ``func_fast``,
+                           ``shift_slow`` and ``shift_fast``
+``pool_hmr_clock_``        the insertion delay table above
+``insertion.txt``
+========================== =====================================================
+
+The SDC files read in a plain OpenSTA session with nothing but the kit's and
+the SRAM's Liberty, the netlist and the SPEF, without a warning, and give the
+same worst slack for each port group as the flow's own constraints. The view
+check reads the LEF, both Liberty models and the netlist in one OpenROAD
+session with the macro placed in a stand-in top, and fails when the pin lists
+of LEF, Liberty, netlist and GDS labels differ, when the LEF size differs from
+the GDS boundary, on any LEF shape on TopMetal2, or when a timing model's
+worst slack on the head, line or APB ports differs from the flat timing of
+the routed block by more than 50 ps. In the release build the models stay
+within 36 ps of flat timing at both corners (run record release-1.0).
+
+The timing models have limits the chip team should know. Their arcs do not
+depend on the input edge, and assume the edge that ``sg13g2_buf_2`` gives.
+Clock-to-output arcs come from the longest path and serve hold as well. The
+models keep the arcs of function and shift together, so a top timed in
+function mode also sees the shift arcs into ``scan_out``.
+
+
+What the block does not carry
+-----------------------------
+
+- Metal fill. The GDS has none, and sign-off's DRC ran without the kit's
+  density rules, so density over the macro is unchecked. The chip's fill must
+  cover the macro's area on every layer that the density rules count, from
+  Activ and GatPoly to TopMetal2, keeping clear of the macro's shapes, and the
+  chip's DRC must check density with the macro in place.
+- Memory test access. The BIST ports of the six SRAMs are tied off inside the
+  block, and scan stops at the SRAM pins, so neither scan nor a memory BIST
+  reaches the arrays from the chip. The arrays can be exercised only through
+  the function: profiles with chosen X and Z values fill the sort buffers and
+  come back, interpolated, on the line stream, and with gain 1.0 and offset 0
+  a line of known heights writes and reads every word of both line SRAMs.
+  This is no march test, and faults that the data formats cannot reach stay
+  undetected. The lack of memory test access is a known limitation of
+  release 1.0.
 
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are static in function (both 0). For scan shift
-both are 1 and both clocks run at 25 MHz. There are eight chains, chains 0 to
-6 in ``clk_core`` and chain 7 in ``pclk``, from ``scan_in[i]`` to
-``scan_out[i]``; ``scan_out`` is held at 0 while ``scan_en`` is 0. In
-``test_mode`` the reset synchronizers pass the reset pins through. The SRAMs'
-BIST ports are tied off inside the block.
+both are 1 and both clocks run at 25 MHz. There are eight chains: chains 0 to
+6 in ``clk_core`` with 785 or 786 flops each, and chain 7 in ``pclk`` with
+247, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
+``scan_en`` is 0. In ``test_mode`` the reset synchronizers pass the reset
+pins straight to every flop.

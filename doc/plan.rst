@@ -20,7 +20,10 @@ from a report, a review or a failing test, and is listed with it in the run
 records. One such change followed: commit eadf77a rebalances the
 interpolation stages (the reason: the stage balance check of the whole run in
 the run record route-2 measured a 2.79 ns spread against 2.08 ns). The freeze
-stands at that commit.
+stands at that commit. Commits d53fc6b and 9fd4908 later added one assertion
+to the top (``a_shadow_stable``: the shadow configuration holds while a
+column is in flight). It is not synthesized, and the synthesized netlist is
+the same as that of eadf77a.
 
 
 Data formats

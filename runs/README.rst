@@ -125,3 +125,30 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 788,970, die 2,902,862
+   * - ``mutant-proof.rst``
+     - d53fc6b
+     - SymbiYosys proof that the surviving sort-window mutant is equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``eco-correlation.rst``
+     - d0e995a database; f0725e5, 3585d09, ec884ed
+     - ECO rounds rerun on route-5's routed database, estimate against extraction and sign-off
+     - round 1 +0.050 estimated, -0.080 extracted (was +0.060, -0.367)
+     -
+     - +0.048 (fast, round 2 start)
+     - none
+     -
+     -
+   * - ``release-1.0.rst``
+     - ec884ed (fresh clone, empty build folder)
+     - ``make release``: flow, views, view check, sign-off with ``--release``, own checks; SIGNOFF PASS, own check eco correlation missed
+     - +0.093 (sign-off)
+     - 0
+     - +0.035 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 789,455, die 2,902,862

@@ -3,12 +3,12 @@ Sort window mutant proof
 
 Sign-off's mutant check leaves one control survivor in the sort window:
 ``not_above[0]`` stuck at 1 in ``mode_evict = !closing && write_needed &&
-not_above[0]`` (drawn in ``u_window1``). Its own proof did not finish within
-its time limit, and the bench cannot reach a difference. The mutant changes
-``mode_evict`` only when a new point lies below entry 0 of a full window. The
-window is sorted, so no entry then lies at or below the point, no entry gate
-opens, and the window keeps its contents. We have now proved this with
-SymbiYosys instead of arguing it.
+not_above[0]`` (drawn in ``u_window1``). Up to route-5 its own proof did
+not finish within its time limit, and the bench cannot reach a difference.
+The mutant changes ``mode_evict`` only when a new point lies below entry 0
+of a full window. The window is sorted, so no entry then lies at or below the
+point, no entry gate opens, and the window keeps its contents. We have now
+proved this with SymbiYosys instead of arguing it.
 
 Proof
 -----
@@ -95,5 +95,8 @@ What was not proved
 - The base case starts from all zeros. States reachable from other starts
   are covered only where they satisfy the asserted invariants and
   equalities.
-- Sign-off's mutant check was not run again, and it still lists this mutant
-  as a survivor.
+- In the sign-off runs of the release build, sign-off's mutant check
+  reported the control mutants as "19 of 20 caught (1 others proved
+  equivalent)", and still names this mutant in a note as survivor 99. Its
+  earlier runs had set it aside without a proof. Why its proof now finishes
+  was not looked into.

@@ -1,0 +1,162 @@
+ECO estimate against sign-off
+=============================
+
+In the clean-checkout run of d0e995a (``route-5.rst``) the first ECO round
+ended with an estimated setup slack of +0.060 ns at the slow corner, and the
+extraction of the database it wrote measured -0.367 ns. The second round then
+did most of the closing. This record follows one of the worst paths through
+both timings, names the cause and gives the figures before and after the fix
+(commits f0725e5 and ec884ed).
+
+Both sides use the same extraction. ``flow/extract.tcl`` run on the final
+database of route-5 wrote a slow SPEF equal, apart from its date line, to the
+one sign-off extracted for that run (45,470 nets). Libraries, the 5% derates,
+uncertainty and propagated clocks are the same in the ECO session and in
+sign-off, so the comparison below is between the ECO's estimate and sign-off's
+extraction.
+
+The path
+--------
+
+``u_merge.g_head[3].read_slot[2]`` (clone 2) to ``u_merge.rd_req[3]`` (clone
+2), slow corner. The ECO column is the ECO's own report at the end of round
+1 (a rerun of round 1 on the routed database of route-5, which repeated the
+run's database byte for byte). The extracted column times the database that
+the round wrote, on extracted wires.
+
+=========================================== ========= ========= ==========
+pin                                         ECO       extracted difference
+=========================================== ========= ========= ==========
+read_slot clone 2 /CLK (launch latency)     2.917     2.922     +0.005
+read_slot clone 2 /Q (70 fF, 89 fF)         3.439     3.485     +0.046
+wire20742/X (net20741: 46 fF, 274 fF)       4.122     4.199     +0.077
+fanout18781/A (end of net20741)             4.135     4.381     +0.247
+fanout18781/X (input edge 0.06, 0.39 ns)    4.361     4.774     +0.413
+_56675_/B                                   6.307     6.702     +0.395
+_56815_/B (20 stages on untouched nets)     8.569     8.964     +0.395
+place14263/X (115 fF, 148 fF)               9.721     10.194    +0.473
+rd_req[3] clone 2 /D (data arrival)         11.024    11.467    +0.443
+capture latency less CRPR                   2.905     2.917     +0.012
+library setup                               0.331     0.329     -0.002
+slack                                       +0.060    -0.367    -0.427
+=========================================== ========= ========= ==========
+
+Times are arrivals in ns at the slow corner. Stages on nets that the round
+left alone carry their extracted parasitics on both sides and agree to the
+picosecond. Clock latency and the setup time differ by 12 ps at most. Of the 0.43 ns, 0.37 ns lies on one net the round changed, net20741,
+from ``wire20742`` to ``fanout18781``, which repair had resized from
+``sg13g2_buf_2`` to ``sg13g2_buf_4`` and moved by 4 um: 44 ps in the
+buffer driving it, 169 ps in the wire, and 166 ps in the next buffer, whose
+input edge was six times slower than estimated.
+
+Cause
+-----
+
+A net that repair changes loses its extracted parasitics and gets the
+estimate underneath. The flow had a placement estimate there, a Steiner tree
+of straight wires at the platform's nominal RC. net20741 runs from y = 1,054
+um to y = 805 um at x = 891 um, straight across the SRAM of sort buffer 2 (y
+847 to 1,038 um, x 466 to 1,251 um). Nothing vertical crosses an SRAM strip:
+the SRAMs block Metal1 to Metal4, Metal5 runs horizontally, and TopMetal1
+carries the supply. The router took the net round the strip's end, 1,238 um
+of wire for 250 um between the pins, and it came out at 274 fF against the
+estimate's 46 fF.
+
+Over the whole database, two-pin nets that stay clear of the SRAMs extract at
+0.160 to 0.190 fF per um of pin distance (median), close to the estimate's
+0.173. Two-pin nets whose pins lie on both sides of a strip extract at 0.39
+fF per um (150 to 400 um apart), and the placement estimate gives 0.44 of
+their extracted capacitance (median, 0.27 at the tenth percentile). The
+estimate also had no corner scale, while sign-off takes 1.12 times the
+nominal capacitance at the slow corner.
+
+Fix
+---
+
+Adopted (commit f0725e5, flow of release 1.0):
+
+- Estimates take sign-off's corner scales (1.12 slow, 0.88 fast) and the
+  technology LEF's cut resistances, from one file that extraction also reads
+  (``flow/parasitics.tcl``).
+- The first round estimates changed nets from their global routes, which go
+  round the SRAMs. The incremental global-routing session now opens before
+  the estimate, and the router keeps the routes of changed nets up to date.
+- The second round estimates by placement (see the attempts below).
+- Every round writes the slack of every endpoint at its start and at its end
+  (setup at slow in function mode, hold at fast), and
+  ``scripts/eco_correlation.py`` compares the 100 worst setup and 100 worst
+  hold endpoints of the estimate with another measure. The Makefile reports
+  round 1 against the start of round 2. The own check ``eco correlation``
+  holds the last round's estimate to sign-off's timing of the final layout,
+  within 50 ps at each of those endpoints. The script failed, as it should,
+  on a report set against another layout (round 1's database against the
+  final sign-off: largest difference 660 ps) and on an unparsed line.
+
+Round 1 against the extraction of its own result, on the routed database of
+route-5, 100 worst setup endpoints of the estimate (ns, and ps for the
+differences):
+
+=============================================== ========= ======== ====== ======== ===========
+ECO settings                                    estimated measured mean   largest  within 50 ps
+=============================================== ========= ======== ====== ======== ===========
+before: placement estimate, nominal RC          +0.060    -0.367   -153   -430     24
+placement estimate, corner scale, LEF cuts      +0.090    -0.181   -109   -342     30
+global routes, corner scale, LEF cuts (adopted) +0.050    -0.080   +18    +202     36
+=============================================== ========= ======== ====== ======== ===========
+
+Hold agreed within 45 ps at all 100 hold endpoints in every case. Global
+routes estimate short nets at about twice their extracted capacitance (the
+grid cell is coarse), so the first round now errs on the pessimistic side.
+The second round now starts at -0.080 ns instead of -0.367 ns. It added 15
+cells and touched 38 nets (2 and 35 before), and the final setup slack at
+sign-off is +0.093 ns against +0.087 ns.
+
+The last round against sign-off
+-------------------------------
+
+The second round's estimate against sign-off's timing of the final layout
+(the record run of the release build, which the release run repeats byte for
+byte, see ``release-1.0.rst``):
+
+======================== ========= ======== ====== ======== ===========
+                         estimated sign-off mean   largest  within 50 ps
+======================== ========= ======== ====== ======== ===========
+setup, 100 worst         +0.066    +0.093   +11    +69      69
+hold, 100 worst          +0.051    +0.035   -2     -16      100
+======================== ========= ======== ====== ======== ===========
+
+The worst setup slack lies 27 ps from sign-off's, but the largest single
+difference is 69 ps, on ``u_buffer2.write_data[29]`` (estimated +0.363 ns,
++0.432 ns at sign-off), so the own check fails and the target stays open.
+On that path the net ``_14957_`` (``_37803_`` to ``_37806_``) carries
+42 ps of the difference. The second round left its cells and pins alone,
+but its routing moved the net: extracted at the round's start it had
+8.29 fF of wire (nominal), and in the final layout 5.94 fF. An estimate
+made before the round routes cannot see that.
+
+Three further attempts at the second round, each traced on its worst
+endpoint, missed as well:
+
+- Global routes in the second round too. Repair stopped with RSZ-0074
+  ("Failed to build tree from global routes for pin 'wire18553/X' and net
+  'net18552' ... found route to 2 pins, expected 3"): the first round's
+  database keeps guides that no longer reach every pin of some nets, and a
+  fresh global routing of a routed database routes nothing (GRT-0014, 0
+  nets). With repair_design left out (its only misses were clock pins) the
+  round ran, and 97 of the 100 endpoints lay within 50 ps of its extraction,
+  but ``u_merge.rd_req[3]`` was 250 ps optimistic: a changed net on that
+  path had a guide that missed a pin (EST-0026), so its estimate lacked the
+  wire.
+- Extracted parasitics read again, after repair, for every net that repair
+  left with the same pins on cells of the same master and place (repair
+  estimates each net it tries, even when it undoes the trial). read_spef
+  drops the parasitics of every net its file leaves out, so the changed
+  nets then had no wire at all (``rd_req[3]`` 245 ps optimistic, commit
+  3585d09). With those nets estimated again the 100 endpoints came out as
+  in the table above, so the change was taken back (commit ec884ed).
+- A placement estimate with the corner scale in the second round, as in the
+  table above.
+
+What limits the figure is the routing of the round itself, which moves
+nets that the estimate takes as extracted. The target stays open in the
+pending list with the figure above.

@@ -10,74 +10,110 @@ line output. Configuration and counters sit behind APB. The block is one
 flat hard macro on IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Routed Pool-HMR](runs/route-5.png)
+![Routed Pool-HMR, release 1.0](runs/release-1.0.png)
 
-One `make signoff` from a clean checkout of commit d0e995a, with an empty
-build folder, ran from synthesis to GDS, sign-off and the project's own
-checks in 1 h 44 min and gave **SIGNOFF PASS** (`runs/route-5.rst`).
+Release 1.0 is commit ec884ed. One `make release` in a fresh clone of it,
+with an empty build folder, ran the flow to GDS, the hand-off views and
+their check, `signoff run --release`, the project's own checks, sign-off's
+rtl check on the synthesized netlist and the mutant proof
+(`runs/release-1.0.rst`). Sign-off gives **SIGNOFF PASS** with the release
+bars, and every target of the specification is met. One own check misses:
+the ECO's last estimate lies up to 69 ps from sign-off's timing on the 100
+worst endpoints, against 50 ps. By the project's rule (SIGNOFF PASS and
+every own check passing) release 1.0 is therefore **not signed off**; the
+miss stands in `signoff/pending` and under Open below.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit that made them.
+Figures come from the release build of ec884ed (`runs/release-1.0.rst`);
+sign-off's figures were recorded in `runs/signoff.csv` by a sign-off run of
+its own on the same layout, which the release run compares with.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| function, bit-exact against the reference model | every bench run passes | 10 of 10 runs pass | `runs/route-5.rst`, d0e995a |
-| throughput, cycles per profile (1,024 points onto 2,048 columns) | at most 3,200 | 3,079 | `runs/route-5.rst` |
-| mutants | 85% of 30 and 70% of 20 in control logic | 30 of 30 (one more proved equivalent), 19 of 20 | `runs/route-5.rst` |
-| coverage | 90% of lines and branches | 100% and 100% | `runs/route-5.rst` |
-| latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed | `runs/route-5.rst` |
-| standard cells (planned about 31,000) | nearest, depth 8 to 16 | 30,822 without buffers and ties (38,291 in all), depth 8 | `runs/route-5.rst` |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.087 ns (func, slow), hold +0.039 ns (fast) | `runs/route-5.rst` |
-| slew, capacitance, fanout, port buffers | Liberty and the library's fanout of 8 | no miss | `runs/route-5.rst` |
-| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 129.3 ps, 0.341 ns | `runs/route-5.rst` |
-| interpolation stage spread, routed | at most 2.08 ns | 1.478 ns | `runs/route-5.rst` |
-| fanout after routing | at most 24 sinks a functional flop | 24 | `runs/route-5.rst` |
-| static IR drop | within 3% per rail | 0.073% (fed at the TopMetal1 pins) | `runs/route-5.rst` |
-| power, sustained workload | recorded | 45.06 mW | `runs/route-5.rst` |
-| outline | near 1.6:1 at 52% starting utilization | core 2,125.92 x 1,330.56 um, 1.598, 51.9% by the sizing hook | `runs/route-5.rst` |
-| layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS | `runs/route-5.rst` |
-| scan | eight chains, seven clk_core and one pclk | 785 or 786 flops each, 247 on pclk; shift simulation passes | `runs/route-5.rst` |
-| DRC, LVS, antennas, routing | none | none | `runs/route-5.rst` |
-| gate-level simulation, equivalence, rtl | pass | pass | `runs/route-5.rst` |
-| sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF PASS, from a clean checkout | `runs/route-5.rst`, d0e995a |
+| target | limit | measured |
+|---|---|---|
+| function, bit-exact against the reference model | every bench run passes | 11 of 11 runs pass, on RTL and both netlists |
+| throughput, cycles per profile (1,024 points onto 2,048 columns) | at most 3,200 | 3,079 |
+| mutants | 85% of 30 and 70% of 20 in control logic | 30 of 30 (one more proved equivalent), 19 of 20 (one proved equivalent, also by `make formal`) |
+| coverage | 90% of lines and branches | 100% and 100% |
+| latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed |
+| standard cells (planned about 31,000) | nearest, depth 8 to 16 | 30,822 without buffers and ties (38,291 in all), depth 8 |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.093 ns (func, slow), hold +0.035 ns (fast) |
+| slew, capacitance, fanout, port buffers | Liberty and the library's fanout of 8 | no miss |
+| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 128.4 ps, 0.347 ns |
+| interpolation stage spread, routed | at most 2.08 ns | 1.461 ns |
+| fanout after routing | at most 24 sinks a functional flop | 24 |
+| static IR drop | within 3% per rail | 0.073% (fed at the TopMetal1 pins) |
+| power, sustained workload | recorded | 45.08 mW |
+| outline (goal in the locked limits) | die at most 2,902,900 um2, near 1.6:1, 52% starting utilization | die 2,145.12 x 1,353.24 um = 2,902,862 um2; core 2,125.92 x 1,330.56 um, 1.598; 51.9% by the sizing hook |
+| layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS |
+| scan | eight chains, seven clk_core and one pclk | 785 or 786 flops each, 247 on pclk; shift simulation passes |
+| DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
+| gate-level simulation, equivalence, rtl | pass | pass |
+| hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 36 ps |
+| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | **missed**: largest +69 ps, 69 of 100 within |
+| sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 
 ## Status
 
 The design is one flat level, so flat timing across levels does not apply.
 
-Closed: the specification, interface, review table and integration notes;
-the RTL at full size, frozen at commit eadf77a (one change after the first
-freeze at 197cddb, for the stage balance; see the plan); the reference model
-and a self-checking bench of ten runs with mutants and coverage; constraints
-for modes `func` and `shift`; the flow to GDS with scan stitching, register
-cloning, clock leaves buffered across the SRAM strips, repair on sign-off's
-parasitics in two ECO rounds, fill and GDS; the project's own checks (scan
-shift, latency, stage balance, fanout, layout, four-state, and sign-off's rtl
-check on the synthesized netlist), each seen to fail on a planted fault;
-`runs/signoff.csv`, recorded by the run of `runs/route-5.rst`; one
-`make signoff` from a clean checkout to its verdict (`runs/route-5.rst`,
-`runs/clean-checkout.rst` for the runs before it); the hand-off views
-target. `signoff/pending` lists no open item.
+Closed: the specification, interface, review table and integration notes
+(`doc/integration.rst`, renewed from the release build); the RTL at full
+size, frozen at commit eadf77a (one change after the first freeze at 197cddb,
+for the stage balance, and one assertion added later; see the plan); the
+reference model and a self-checking bench of eleven runs with mutants and
+coverage; constraints for modes `func` and `shift`; the flow to GDS with scan
+stitching, register cloning, clock leaves buffered across the SRAM strips,
+two ECO rounds on sign-off's parasitics, fill and GDS; the project's own
+checks, each seen to fail on a planted fault; hand-off views with a
+stand-alone SDC per mode and corner and their own check; `make release`.
+
+Findings of the review of the route-5 layout (`doc/design_review.rst`,
+rows 17 to 21):
+
+- Configuration with points in flight: fixed. Assertion `a_shadow_stable`
+  runs in every bench run, and the run `update_drain` completes an `UPDATE`
+  in every cycle of the line start and of the pipeline drain. Neither found
+  a fault; the assertion fires on a copy that ignores `core_idle`.
+- The surviving control mutant: proved equivalent by SymbiYosys
+  (`make formal`, `runs/mutant-proof.rst`); sign-off's own proof now
+  finishes on it too.
+- ECO estimate against sign-off: improved, still open. The first round's
+  worst endpoint lies 130 ps from its extraction instead of 430 ps; the last
+  round's estimate misses the 50 ps target (`runs/eco-correlation.rst`).
+- The hand-off SDC read the sign-off tool's helper file: fixed, the SDC
+  stands alone.
+- Views unchecked: fixed, `make view-check`.
 
 Open:
 
-- Margins are thin: setup +0.087 ns at the slow corner, hold +0.039 ns at
-  the fast one (`runs/route-5.rst`). The ECO's estimate after its first
-  round was 0.43 ns better than the measure on extracted wires, so the
-  second round does most of the closing.
+- `eco_correlation` (own check, milestone target): the ECO's last estimate
+  against sign-off's timing of the final layout differs by up to +69 ps
+  (`u_buffer2.write_data[29]`), with 69 of the 100 worst setup endpoints
+  within 50 ps, the worst slack 27 ps apart and hold within 16 ps. Four
+  attempts on the second round are recorded; what limits the figure is the
+  round's own routing, which moved a net the estimate takes as extracted
+  (8.29 to 5.94 fF of wire).
+- Margins are thin: setup +0.093 ns at the slow corner, hold +0.035 ns at
+  the fast one.
 - The ECO removes no buffer and swaps no pin: inside the incremental
-  global-routing session these stopped the router (GRT-0703), and edits
-  made before the session left new nets unrouted (`runs/clean-checkout.rst`).
-- The rtl check on the layout of `runs/route-2.rst` left 190 register clones
-  unpaired (`runs/rtl-clones.rst`); on the layouts since it passes.
+  global-routing session these stopped the router (GRT-0703)
+  (`runs/clean-checkout.rst`).
+- The GDS carries no metal fill and sign-off's DRC ran without the kit's
+  density rules; the chip's fill and DRC must cover the macro.
+- The six SRAMs' BIST ports are tied off, so the chip has no memory test
+  access to the arrays; they can be exercised only through the function
+  (`doc/integration.rst`).
+- The rtl check on the layout of `runs/route-2.rst` left 190 register
+  clones unpaired (`runs/rtl-clones.rst`); on the layouts since it passes.
 
 ## Using it
 
 Tools the project needs, all on the build machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with its slang front
-end, OpenROAD, Verilator, Icarus Verilog and KLayout.
+end, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
+SymbiYosys with Yices.
 
 The test command, which CI runs:
 
@@ -91,9 +127,12 @@ the placed-design check and the four-state reset check.
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make check-placed`, `make four-state`, `make cts`, `make route`, `make gds`,
 `make signoff` (the whole flow, sign-off and the own checks;
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make rtl-synthesized`
-and `make views`
-(GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC for the hand-off). The build folder `build/` is created
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make release` (the
+flow, views and view check, sign-off with `--release`, own checks, mutant
+proof; it compares with `runs/signoff.csv` and cannot renew it),
+`make rtl-synthesized`, `make formal` (the sort window's mutant proof),
+`make views` (GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per
+mode and corner, clock insertion table) and `make view-check`. The build folder `build/` is created
 on demand; a link to a cache folder may stand in its place.
 
 ## Layout of the repository
@@ -107,4 +146,5 @@ on demand; a link to a cache folder may stand in its place.
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tests/` | the four-state bench, planted faults for the own checks |
+| `formal/` | the sort window's mutant proof (SymbiYosys) |
 | `runs/` | run records, run table and layout pictures |
