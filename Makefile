@@ -22,7 +22,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram
 PLACE_SCRIPTS = flow/global_place.tcl flow/fanout.tcl flow/scan_chains.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
-ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_merge.py
+ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/spef_merge.py
 
 .PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff release rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -96,9 +96,9 @@ $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco
 	ECO_INPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_ESTIMATE=global_routing ECO_HOLD=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_ESTIMATE=global_routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_INPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract
-	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_ESTIMATE=placement ECO_HOLD=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_ESTIMATE=placement $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	@# Round 1's estimate against the extraction of its result is a figure for the run record, not a
 	@# gate: the own checks hold the last round's estimate to sign-off's timing.
 	python3 scripts/eco_correlation.py $(REPORTS)/5_4_eco_endpoints_end.rpt $(REPORTS)/5_5_eco_endpoints_start.rpt \

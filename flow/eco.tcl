@@ -1,7 +1,5 @@
 # ECO round on a routed database: timing on extracted parasitics of each corner (extract.tcl),
 # repair of what is left, incremental routing. Reads ECO_INPUT.odb and writes ECO_OUTPUT.odb.
-# ECO_ESTIMATE (placement or global_routing) sets the estimate for changed nets, ECO_HOLD (0 or 1)
-# whether the routing holds the wires of the nets that the round leaves alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/parasitics.tcl
@@ -28,6 +26,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
 }
 
+# Port budgets count from a register whose clock arrives at the mean (flow/pool_hmr.sdc), which
+# sign-off picks again on the layout it times. The database's SDC keeps the register picked at the
+# routing stage on estimated clock wires: on the release 1.0 layout the input line_tready then
+# timed 53 ps better in the ECO than at sign-off. The SDC is read again on the extracted wires.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(POOL_HMR_SDC)
+}
+read_constraints
+
 proc report_slack {label} {
   foreach scene {slow fast} {
     puts [format "ECO %s, %s corner: setup %.3f ns, hold %.3f ns" $label $scene \
@@ -38,6 +46,13 @@ proc report_slack {label} {
   puts "ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+proc route_args {} {
+  set args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  return $args
+}
 
 report_slack "start"
 
@@ -292,8 +307,9 @@ proc changed_nets {} {
 # The round's estimate: extracted parasitics for the nets that repair left alone, less their
 # coupling to the changed nets, whose wires the round takes up, and the estimate for the changed
 # nets (flow/spef_merge.py). With the old couplings kept, an unchanged net kept 51 fF of coupling to
-# a net whose detour the round replaced by a 10 fF wire, and its path came out 61 ps faster than
-# estimated; held routing had left its own wire as it was.
+# a net whose detour the round replaced by a 10 fF wire; on another path, an unchanged net of
+# 8.3 fF extracted at 5.9 fF in the round's result with its own wire as it was, and the path came
+# out 69 ps faster than estimated. The estimate is read after repair and changes no decision.
 set changed_list $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_changed_nets.txt
 set file [open $changed_list w]
 puts $file [join [dict keys [changed_nets]] "\n"]
@@ -306,6 +322,7 @@ foreach corner {slow fast} {
     $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_estimate_$corner.spef $changed_list $merged]
   read_spef -corner $corner $merged
 }
+read_constraints
 report_slack "after repair"
 write_endpoints end
 
@@ -339,67 +356,32 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
   [dict size $touched] nets touched, $rewired wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+detailed_route {*}[route_args]
 
-# Detailed routing runs in sessions of its own (flow/eco_route.tcl), each from a database written
-# here or by the session before. With nets held, a second routing run in one session stopped on
-# nets that the first had held (DRT-0218, a pin not covered by the guides), where a fresh session
-# routed the same nets cleanly. A session that ends with violations against held nets is run again
-# from the same database with those nets routed too; one that ends with antenna violations repairs
-# them, writes its database, and the next session routes the nets that gained a diode. After eight
-# sessions, or where no held net is to blame, the next one routes with no net held and ends as
-# the routing stage does, with whatever violations remain for sign-off to judge. ECO_HOLD 0 holds
-# nothing from the start: the first round, whose result the second round extracts again, adds
-# some 330 cells, and with the other nets held its first session ended with 256 violations.
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_pre_route.odb
-set input $::env(ECO_OUTPUT)_pre_route
-set routed [dict keys $touched]
-set end_iteration 20
-set hold $::env(ECO_HOLD)
-set antenna_repairs 0
-for {set session 1} {1} {incr session} {
-  if {$session == 8} {
-    set hold 0
+# Rerouted nets can break antenna rules again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}[route_args]
+}
+
+# Every signal net with two pins or more must have a wire: a net that the router was never given
+# has none, and the detailed router does not report it.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
   }
-  set nets_file $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_route_nets.tcl
-  set file [open $nets_file w]
-  puts $file [list set ::eco_route_nets $routed]
-  close $file
-  set result_file $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_route_result.tcl
-  file delete -force $result_file
-  puts "ECO: routing session $session from $input, [llength $routed] nets routed,\
-    [expr {$hold ? "the others held" : "none held"}]"
-  set ::env(ECO_ROUTE_INPUT) $input
-  set ::env(ECO_ROUTE_NETS) $nets_file
-  set ::env(ECO_ROUTE_HOLD) $hold
-  set ::env(ECO_ROUTE_END_ITERATION) $end_iteration
-  set ::env(ECO_ROUTE_SESSION) $session
-  set ::env(ECO_ROUTE_ANTENNA_REPAIRS) $antenna_repairs
-  set ::env(ECO_ROUTE_RESULT) $result_file
-  exec openroad -exit -no_init -no_splash -threads [thread_count] \
-    [file dirname [info script]]/eco_route.tcl >@ stdout 2>@ stderr
-  set ::eco_route_status ""
-  source $result_file
-  switch $::eco_route_status {
-    done {
-      break
-    }
-    blocked {
-      if {[llength $::eco_route_blocking] > 0} {
-        set routed [lsort -unique [concat $routed $::eco_route_blocking]]
-      } elseif {$end_iteration ne ""} {
-        set end_iteration ""
-      } else {
-        set hold 0
-      }
-    }
-    antenna {
-      set input $::env(ECO_OUTPUT)_antenna_$session
-      set routed $::eco_route_antenna
-      set end_iteration 20
-      incr antenna_repairs
-    }
-    default {
-      error "ECO: routing session $session gave no result"
-    }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
 }
+if {[llength $unrouted] > 0} {
+  error "ECO: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 9]"
+}
+puts "ECO: every signal net has a wire"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
