@@ -304,27 +304,7 @@ proc changed_nets {} {
   return $changed
 }
 
-# The round's estimate: extracted parasitics for the nets that repair left alone, less their
-# coupling to the changed nets, whose wires the round takes up, and the estimate for the changed
-# nets (flow/spef_merge.py). With the old couplings kept, an unchanged net kept 51 fF of coupling to
-# a net whose detour the round replaced by a 10 fF wire; on another path, an unchanged net of
-# 8.3 fF extracted at 5.9 fF in the round's result with its own wire as it was, and the path came
-# out 69 ps faster than estimated. The estimate is read after repair and changes no decision.
-set changed_list $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_changed_nets.txt
-set file [open $changed_list w]
-puts $file [join [dict keys [changed_nets]] "\n"]
-close $file
-estimate_parasitics -$::env(ECO_ESTIMATE) -spef_file $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_estimate.spef
-foreach corner {slow fast} {
-  set merged $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_estimate_merged_$corner.spef
-  puts [exec python3 [file dirname [info script]]/spef_merge.py \
-    $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef \
-    $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_estimate_$corner.spef $changed_list $merged]
-  read_spef -corner $corner $merged
-}
-read_constraints
 report_slack "after repair"
-write_endpoints end
 
 # Only new and resized cells move; the rest keep their places and wires.
 set locked {}
@@ -356,6 +336,45 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
   [dict size $touched] nets touched, $rewired wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+
+# The round's estimate: extracted parasitics for the nets that repair left alone, less their
+# coupling to the changed nets, whose wires the round takes up, and the estimate for the changed
+# nets (flow/spef_merge.py). With the old couplings kept, an unchanged net kept 51 fF of coupling to
+# a net whose detour the round replaced by a 10 fF wire; on another path, an unchanged net of
+# 8.3 fF extracted at 5.9 fF in the round's result with its own wire as it was, and the path came
+# out 69 ps faster than estimated. A changed net that keeps its pins (its cells resized or moved)
+# keeps its extracted wire, since the router joins the same pins again; the placement estimate
+# of one such net, in the reset tree, had put a recovery check 221 ps better than sign-off. Nets
+# that gained or lost pins take their global routes, made after the cells found their places, or
+# the placement estimate where they have none. The estimate comes after every decision of the
+# round and before its detailed routing, and changes nothing in the layout.
+set changed_list $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_changed_nets.txt
+set file [open $changed_list w]
+puts $file [join [dict keys $touched] "\n"]
+close $file
+set rewired_list $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_rewired_nets.txt
+set file [open $rewired_list w]
+dict for {name net} $touched {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    puts $file $name
+  }
+}
+close $file
+# A net whose pins share one routing cell has no global route: it takes the placement estimate.
+set estimate $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_estimate
+estimate_parasitics -placement -spef_file ${estimate}_placement.spef
+estimate_parasitics -global_routing -spef_file ${estimate}_global_routing.spef
+foreach corner {slow fast} {
+  set merged ${estimate}_merged_$corner.spef
+  puts [exec python3 [file dirname [info script]]/spef_merge.py \
+    $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef $changed_list $rewired_list $merged \
+    ${estimate}_global_routing_$corner.spef ${estimate}_placement_$corner.spef]
+  read_spef -corner $corner $merged
+}
+read_constraints
+report_slack "estimate"
+write_endpoints end
+
 detailed_route {*}[route_args]
 
 # Rerouted nets can break antenna rules again.

@@ -2,13 +2,17 @@
 """Parasitics for an ECO round's estimate after repair: extracted wires for the nets that repair left
 alone, the round's own estimate for the nets it changed.
 
-Usage: spef_merge.py EXTRACTED ESTIMATED CHANGED OUTPUT
+Usage: spef_merge.py EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
 
-EXTRACTED is the corner's SPEF of the round's input database (flow/extract.tcl), ESTIMATED the
-SPEF that estimate_parasitics wrote for the same corner after repair, CHANGED a file with one net
-name a line (the nets whose pins changed or whose cells are new or resized). OUTPUT holds every net
-of ESTIMATED: a changed or new net as estimated, any other net as extracted, less its coupling to
-changed nets. Those couplings belong to wires that the round takes up: a net rerouted from 177 fF
+EXTRACTED is the corner's SPEF of the round's input database (flow/extract.tcl). CHANGED and REWIRED
+are files with one net name a line: CHANGED the nets whose wires the round takes up (their pins
+changed, or their cells are new, resized or moved), REWIRED those of them whose pins changed. Each
+ESTIMATED is a SPEF that estimate_parasitics wrote for the same corner after repair; a net takes the
+first estimate that holds it (global routes leave out nets that have none). OUTPUT holds every net
+of the estimates: a rewired or new net as estimated, any other net as extracted, less its coupling
+to changed nets. A net that keeps its pins keeps its extracted wire as the estimate, since the
+router joins the same pins again: a reset-tree net whose driver repair had resized was estimated
+at 194 fF from its global route and at 223 fF extracted, 71 ps on its path. Those couplings belong to wires that the round takes up: a net rerouted from 177 fF
 to 10 fF had run beside an unchanged net for 51 fF of coupling, which the estimate would otherwise
 keep. Names are written out in full (no name map), in the units of EXTRACTED.
 """
@@ -107,16 +111,27 @@ def node_net(node, owner, nets):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail('usage: spef_merge.py EXTRACTED ESTIMATED CHANGED OUTPUT')
-    extracted_path, estimated_path, changed_path, output_path = sys.argv[1:]
+    if len(sys.argv) < 6:
+        fail('usage: spef_merge.py EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]')
+    extracted_path, changed_path, rewired_path, output_path = sys.argv[1:5]
     header, ports, extracted, _, c_unit, r_unit = read_spef(extracted_path)
-    _, _, estimated, order, est_c_unit, est_r_unit = read_spef(estimated_path)
+    estimated = {}
+    order = []
+    for estimated_path in sys.argv[5:]:
+        _, _, blocks, names, est_c_unit, est_r_unit = read_spef(estimated_path)
+        for name in names:
+            if name not in estimated:
+                estimated[name] = (blocks[name], est_c_unit, est_r_unit, estimated_path)
+                order.append(name)
     with open(changed_path) as handle:
         changed = {canonical(line.strip()) for line in handle if line.strip()}
-    missing = [name for name in changed if name not in estimated]
+    with open(rewired_path) as handle:
+        rewired = {canonical(line.strip()) for line in handle if line.strip()}
+    if not rewired <= changed:
+        fail(f'{len(rewired - changed)} rewired nets not among the changed ones')
+    missing = [name for name in rewired if name not in estimated]
     if missing:
-        fail(f'{len(missing)} changed nets not in the estimate, e.g. {missing[0]}')
+        fail(f'{len(missing)} rewired nets in no estimate, e.g. {missing[0]}')
 
     # pin -> net, from every extracted net's connections
     owner = {}
@@ -125,17 +140,18 @@ def main():
             if line.startswith(('*I ', '*P ')):
                 owner[canonical(line.split()[1])] = name
 
-    c_scale = est_c_unit / c_unit
-    r_scale = est_r_unit / r_unit
     dropped = 0
     merged = 0
     with open(output_path, 'w') as out:
         out.write('\n'.join(header) + '\n')
         out.write('\n'.join(ports) + '\n\n')
         for name in order:
-            if name in changed or name not in extracted:
+            if name in rewired or name not in extracted:
+                block, est_c_unit, est_r_unit, estimated_path = estimated[name]
+                c_scale = est_c_unit / c_unit
+                r_scale = est_r_unit / r_unit
                 section = None
-                for line in estimated[name]:
+                for line in block:
                     fields = line.split()
                     if line.startswith('*D_NET'):
                         line = f'*D_NET {fields[1]} {float(fields[2]) * c_scale:.6g}'
