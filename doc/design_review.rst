@@ -181,10 +181,14 @@ now.
      - The first round estimates changed nets from their global routes, with
        sign-off's corner scales and cut resistances: its worst endpoint now
        lies 130 ps from the extraction rather than 430 ps. An own check holds
-       the last round's estimate to sign-off's timing within 50 ps. The
-       largest difference is 69 ps, 31 of the 100 worst setup endpoints lie
-       further than 50 ps, and the item stays open.
-     - run records eco-correlation and release-1.0; own check
+       the last round's estimate to sign-off's timing within 50 ps. For
+       release 1.1 the round's estimate drops unchanged nets' coupling to
+       the nets it rewires, keeps the extraction of nets that keep their
+       pins, and reads the SDC again so that port budgets count from the
+       register sign-off picks. 98 of the 100 worst setup endpoints now lie
+       within 50 ps (69 before), the largest difference is 63 ps (69
+       before), and the item stays open.
+     - run records eco-correlation, release-1.0 and release-1.1; own check
        ``eco correlation``
    * - 20
      - The hand-off SDC read the sign-off tool's helper file, which a chip

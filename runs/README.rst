@@ -135,7 +135,7 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      -
      -
    * - ``eco-correlation.rst``
-     - d0e995a database; f0725e5, 3585d09, ec884ed
+     - d0e995a database; f0725e5, 3585d09, ec884ed; release 1.0 build; 7bb6d1a, d245eba, 5106776
      - ECO rounds rerun on route-5's routed database, estimate against extraction and sign-off
      - round 1 +0.050 estimated, -0.080 extracted (was +0.060, -0.367)
      -
@@ -152,3 +152,21 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 789,455, die 2,902,862
+   * - ``release-1.1.rst`` (record run)
+     - d245eba (release 1.0 build, stages before the ECO reused by content digest)
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, ``runs/signoff.csv`` written; own check eco correlation missed
+     - +0.083 (sign-off)
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 789,825, die 2,902,862
+   * - ``release-1.1.rst``
+     - 5106776 (fresh clone, empty build folder)
+     - ``make release``: flow, views, view check, sign-off with ``--release``, own checks; SIGNOFF PASS, own check eco correlation missed
+     - +0.083 (sign-off)
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 789,825, die 2,902,862

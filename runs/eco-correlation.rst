@@ -111,8 +111,8 @@ The second round now starts at -0.080 ns instead of -0.367 ns. It added 15
 cells and touched 38 nets (2 and 35 before), and the final setup slack at
 sign-off is +0.093 ns against +0.087 ns.
 
-The last round against sign-off
--------------------------------
+The last round against sign-off, release 1.0
+--------------------------------------------
 
 The second round's estimate against sign-off's timing of the final layout
 (the record run of the release build, which the release run repeats byte for
@@ -125,17 +125,16 @@ setup, 100 worst         +0.066    +0.093   +11    +69      69
 hold, 100 worst          +0.051    +0.035   -2     -16      100
 ======================== ========= ======== ====== ======== ===========
 
-The worst setup slack lies 27 ps from sign-off's, but the largest single
-difference is 69 ps, on ``u_buffer2.write_data[29]`` (estimated +0.363 ns,
-+0.432 ns at sign-off), so the own check fails and the target stays open.
-On that path the net ``_14957_`` (``_37803_`` to ``_37806_``) carries
-42 ps of the difference. The second round left its cells and pins alone,
-but its routing moved the net: extracted at the round's start it had
-8.29 fF of wire (nominal), and in the final layout 5.94 fF. An estimate
-made before the round routes cannot see that.
+The worst setup slack lay 27 ps from sign-off's, but the largest single
+difference was 69 ps, on ``u_buffer2.write_data[29]`` (estimated +0.363 ns,
++0.432 ns at sign-off), so the own check failed. On that path the net
+``_14957_`` (``_37803_`` to ``_37806_``) carried 42 ps of the difference: it
+extracted at 8.29 fF at the round's start and at 5.94 fF in the final
+layout. Release 1.0's record put this down to the round's routing moving the
+net; that was read from the extracted figures only, and it was wrong (see
+below).
 
-Three further attempts at the second round, each traced on its worst
-endpoint, missed as well:
+Three attempts at the second round missed as well:
 
 - Global routes in the second round too. Repair stopped with RSZ-0074
   ("Failed to build tree from global routes for pin 'wire18553/X' and net
@@ -157,6 +156,114 @@ endpoint, missed as well:
 - A placement estimate with the corner scale in the second round, as in the
   table above.
 
-What limits the figure is the routing of the round itself, which moves
-nets that the estimate takes as extracted. The target stays open in the
-pending list with the figure above.
+The second round traced again
+-----------------------------
+
+Everything below was run on the release 1.0 build (fresh clone of ec884ed):
+its round 1 database ``5_4_eco`` and its extraction, its round 2 database
+``5_5_eco`` and sign-off's SPEF and timing of it.
+
+- ``_14957_`` has the same wire, shape for shape (25 shapes), before and
+  after the second round. Its capacitance fell because a neighbour that the
+  round rewired no longer ran beside it.
+- The round changed 38 nets (new pins, or new or resized cells); 95 wires
+  differ in their shape count between its input and its output, and 214
+  nets extract more than 1 fF differently. Most of those keep their wires:
+  ``net19725`` went from 195.6 to 160.1 fF with its wire unchanged, because
+  51 fF of it was coupling to ``scan_port18506``, a changed net whose 177 fF
+  detour the round replaced by a 10 fF wire.
+- Timing of the final layout with a SPEF that gives the 38 changed nets
+  their final extraction and every other net its extraction from the
+  round's start: the round's estimate lies within 24 ps of it on the 100
+  worst setup endpoints, and it lies 61 ps from the final extraction. The
+  changed nets' own estimate is therefore good; what the estimate misses is
+  the unchanged nets' coupling to wires that the round takes up.
+- Set against sign-off's tables (each endpoint's worst over the modes),
+  one more difference showed: ``u_out.read_slot[1]`` (clone 3) from the
+  input ``line_tready``, 53 ps. Port budgets count from a register whose
+  clock arrives at the mean (``flow/pool_hmr.sdc``). Sign-off picks that
+  register on the layout it times (``u_interp.stage1_divisor[1]`` at the
+  slow corner); the ECO read the SDC written at the routing stage, which
+  kept the register picked there on estimated clock wires
+  (``u_window2.g_entry[7].stored[19]``).
+
+Held routing, tried and taken back (commit 7bb6d1a): the second round routed
+its changed nets with every other net held (its wire kept aside, its shapes
+as special wires, the net marked special), so that the router could not
+move them. The detailed router otherwise starts over the whole die (587
+violations in its first pass after a change of 15 cells). With nets held,
+a second routing run in the same session stopped with DRT-0218 on nets that
+the first run had held, and without clearing the pins' access points the
+router crashed writing them back (``odb::dbITerm::setAccessPoint``); so each
+run needed a session of its own, started again from the same database with
+the blocking nets routed too. On the release 1.0 round 2 it converged in
+three sessions and changed 27 wires instead of 95, but its estimate still
+lay up to 61 ps from its extraction (98 of 100 within 50 ps), since the
+changed nets' new wires still alter their neighbours' coupling. With the
+couplings below dropped as well it came to 37 ps; with the couplings dropped
+and the router left free, 33 ps. Held routing gave nothing on this target,
+so it was taken back.
+
+Adopted (commits d245eba and 5106776, flow of release 1.1):
+
+- The round's estimate comes after every decision of the round (repair,
+  legal placement, the incremental global routing) and before its detailed
+  routing; it changes nothing in the layout. The round writes its estimate
+  for every net (``estimate_parasitics -spef_file``, from global routes and
+  from placement) and ``flow/spef_merge.py`` builds the round's parasitics:
+  nets that gained or lost pins take their global routes, or the placement
+  estimate where they have none; every other net keeps its extraction,
+  including a changed net that keeps its pins (its cells resized or moved),
+  since the router joins the same pins again; and every net loses its
+  coupling to the changed nets, whose wires the round takes up.
+- The round reads the SDC again once the extracted wires are in, and again
+  before its estimate, so that the port budgets count from the register
+  that sign-off would pick. This second change alters the layout: rerun on
+  the release 1.0 round 1 database, the second round saw the worst
+  fast-corner hold slack at 0.036 ns instead of 0.048 ns (sign-off had
+  measured 0.035 ns, on a ``line_tdata`` output), below the flow's hold
+  margin of 0.05 ns, and added 63 cells instead of 15.
+
+The last round against sign-off, release 1.1
+--------------------------------------------
+
+The layout of release 1.1 was made by the flow of d245eba in the record run
+(``make signoff SIGNOFF_FLAGS=--record``, stages before the ECO taken from
+the release 1.0 build by content digest). Commit 5106776 changes only the
+estimate: its second round, rerun on the record run's round 1 database,
+wrote a database equal byte for byte to the record run's. The release run
+(``release-1.1.rst``) repeats the layout from a fresh clone of 5106776.
+
+Each estimate below is of the same second round, set against the record
+run's sign-off tables (each endpoint at its worst over the modes), 100 worst
+setup and 100 worst hold endpoints of the estimate (ps):
+
+========================================= ============ ========== ============= ===========
+estimate of the second round              setup within setup mean setup largest hold largest
+========================================= ============ ========== ============= ===========
+d245eba: after repair, placement estimate 98           -10        -221          +18
+global routes for every changed net       79           -19        -88           +18
+5106776: nets keeping their pins          98           -3         -63           +18
+========================================= ============ ========== ============= ===========
+
+(The middle row is the estimate of 5106776 with every changed net counted
+as rewired, from a rerun of the round before that distinction was made.)
+All 100 hold endpoints lie within 50 ps in each row. The worst setup slack
+is estimated at +0.088 ns, and sign-off measures +0.083 ns; the worst hold
+slack at +0.034 ns, sign-off +0.048 ns. Within 50 ps on 98 of the 100 worst setup endpoints
+and on all 100 hold endpoints, the target is missed on two: the register
+``u_merge.rd_req[3]`` and its clone, 63 ps optimistic.
+
+What limits it: both paths run from ``wire20681`` over the net
+``net20680`` to the hold buffer ``hold20970``, and the buffer's delay
+follows the net's load and edge. The round left ``net20680`` alone. Its wire is the same shape for shape before and after the round, and
+it extracts at 179.7 fF before and 177.6 fF after; the estimate gave it
+144.0 fF, having dropped 36 fF of coupling to ``u_buffer2.u_sram.din[37]``,
+a net the round rewired whose new wire still runs beside it. Elsewhere the
+same rule is right: ``net19725`` lost 51 fF of coupling in the final layout
+when ``scan_port18506`` was rewired, and ``_14957_`` lost its coupling to a
+net whose cells were only resized (keeping the couplings to such nets
+brought back that miss, +69 ps at ``write_data[29]``, 93 of 100 within). An
+estimate made before detailed routing cannot tell which neighbours the
+router will move; the own check ``eco correlation`` therefore stays failed,
+and the item stays in ``signoff/pending`` with these figures.

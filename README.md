@@ -10,24 +10,27 @@ line output. Configuration and counters sit behind APB. The block is one
 flat hard macro on IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Routed Pool-HMR, release 1.0](runs/release-1.0.png)
+![Routed Pool-HMR, release 1.1](runs/release-1.1.png)
 
-Release 1.0 is commit ec884ed. One `make release` in a fresh clone of it,
+Release 1.1 is commit 5106776. One `make release` in a fresh clone of it,
 with an empty build folder, ran the flow to GDS, the hand-off views and
 their check, `signoff run --release`, the project's own checks, sign-off's
 rtl check on the synthesized netlist and the mutant proof
-(`runs/release-1.0.rst`). Sign-off gives **SIGNOFF PASS** with the release
+(`runs/release-1.1.rst`). Sign-off gives **SIGNOFF PASS** with the release
 bars, and every target of the specification is met. One own check misses:
-the ECO's last estimate lies up to 69 ps from sign-off's timing on the 100
-worst endpoints, against 50 ps. By the project's rule (SIGNOFF PASS and
-every own check passing) release 1.0 is therefore **not signed off**; the
-miss stands in `signoff/pending` and under Open below.
+the ECO's last estimate lies up to 63 ps from sign-off's timing on 2 of the
+100 worst endpoints, against 50 ps (69 ps on 31 of them in release 1.0). By
+the project's rule (SIGNOFF PASS and every own check passing) release 1.1 is
+therefore **not signed off**; the miss stands in `signoff/pending` and under
+Open below. Release 1.0 (commit ec884ed, `runs/release-1.0.rst`) is
+superseded.
 
 ## Targets and results
 
-Figures come from the release build of ec884ed (`runs/release-1.0.rst`);
+Figures come from the release build of 5106776 (`runs/release-1.1.rst`);
 sign-off's figures were recorded in `runs/signoff.csv` by a sign-off run of
-its own on the same layout, which the release run compares with.
+its own on the same layout (flow of d245eba, which differs from 5106776 only
+in the ECO's estimate), which the release run compares with.
 
 | target | limit | measured |
 |---|---|---|
@@ -37,20 +40,20 @@ its own on the same layout, which the release run compares with.
 | coverage | 90% of lines and branches | 100% and 100% |
 | latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed |
 | standard cells (planned about 31,000) | nearest, depth 8 to 16 | 30,822 without buffers and ties (38,291 in all), depth 8 |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.093 ns (func, slow), hold +0.035 ns (fast) |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.083 ns (func, slow), hold +0.048 ns (fast) |
 | slew, capacitance, fanout, port buffers | Liberty and the library's fanout of 8 | no miss |
 | clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 128.4 ps, 0.347 ns |
-| interpolation stage spread, routed | at most 2.08 ns | 1.461 ns |
+| interpolation stage spread, routed | at most 2.08 ns | 1.466 ns |
 | fanout after routing | at most 24 sinks a functional flop | 24 |
 | static IR drop | within 3% per rail | 0.073% (fed at the TopMetal1 pins) |
-| power, sustained workload | recorded | 45.08 mW |
+| power, sustained workload | recorded | 45.07 mW |
 | outline (goal in the locked limits) | die at most 2,902,900 um2, near 1.6:1, 52% starting utilization | die 2,145.12 x 1,353.24 um = 2,902,862 um2; core 2,125.92 x 1,330.56 um, 1.598; 51.9% by the sizing hook |
 | layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS |
 | scan | eight chains, seven clk_core and one pclk | 785 or 786 flops each, 247 on pclk; shift simulation passes |
 | DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
 | gate-level simulation, equivalence, rtl | pass | pass |
 | hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 36 ps |
-| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | **missed**: largest +69 ps, 69 of 100 within |
+| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | **missed**: largest -63 ps, 98 of 100 within (hold 100 of 100) |
 | sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 
 ## Status
@@ -79,8 +82,12 @@ rows 17 to 21):
   (`make formal`, `runs/mutant-proof.rst`); sign-off's own proof now
   finishes on it too.
 - ECO estimate against sign-off: improved, still open. The first round's
-  worst endpoint lies 130 ps from its extraction instead of 430 ps; the last
-  round's estimate misses the 50 ps target (`runs/eco-correlation.rst`).
+  worst endpoint lies 130 ps from its extraction instead of 430 ps (release
+  1.0). For release 1.1 the round's estimate drops unchanged nets' coupling
+  to the nets it rewires, keeps the extraction of nets that keep their pins,
+  and port budgets count from the register sign-off picks; the last round
+  is now within 50 ps on 98 of the 100 worst setup endpoints, largest 63 ps
+  (`runs/eco-correlation.rst`).
 - The hand-off SDC read the sign-off tool's helper file: fixed, the SDC
   stands alone.
 - Views unchecked: fixed, `make view-check`.
@@ -88,14 +95,22 @@ rows 17 to 21):
 Open:
 
 - `eco_correlation` (own check, milestone target): the ECO's last estimate
-  against sign-off's timing of the final layout differs by up to +69 ps
-  (`u_buffer2.write_data[29]`), with 69 of the 100 worst setup endpoints
-  within 50 ps, the worst slack 27 ps apart and hold within 16 ps. Four
-  attempts on the second round are recorded; what limits the figure is the
-  round's own routing, which moved a net the estimate takes as extracted
-  (8.29 to 5.94 fF of wire).
-- Margins are thin: setup +0.093 ns at the slow corner, hold +0.035 ns at
-  the fast one.
+  against sign-off's timing of the final layout differs by up to -63 ps
+  (`u_merge.rd_req[3]` and its clone, estimated +0.155 ns, +0.092 ns at
+  sign-off), with 98 of the 100 worst setup endpoints within 50 ps, the
+  worst slack 5 ps apart and hold within 18 ps. The attempts are recorded
+  in `runs/eco-correlation.rst`.
+  What limits the figure: an unchanged net (`net20680`) lost 36 fF of
+  coupling in the estimate to a rewired neighbour whose new wire still runs
+  beside it, while elsewhere a rewired neighbour's coupling did vanish (51 fF
+  on `net19725`). No estimate made before detailed routing sees which
+  neighbours the router moves.
+- The first ECO round's own estimate lies up to 289 ps from the extraction
+  of its result (43 of the 100 worst setup endpoints within 50 ps; 24 of the
+  57 others are recovery checks on the reset tree). The second round starts
+  from that extraction, so no limit holds the first round's figure.
+- Margins are thin: setup +0.083 ns at the slow corner (+0.093 ns in release
+  1.0), hold +0.048 ns at the fast one (+0.035 ns).
 - The ECO removes no buffer and swaps no pin: inside the incremental
   global-routing session these stopped the router (GRT-0703)
   (`runs/clean-checkout.rst`).
