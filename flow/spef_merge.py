@@ -2,7 +2,7 @@
 """Parasitics for an ECO round's estimate after repair: extracted wires for the nets that repair left
 alone, the round's own estimate for the nets it changed.
 
-Usage: spef_merge.py EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
+Usage: spef_merge.py [--kept F] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
 
 EXTRACTED is the corner's SPEF of the round's input database (flow/extract.tcl). CHANGED and REWIRED
 are files with one net name a line: CHANGED the nets whose wires the round takes up (their pins
@@ -10,7 +10,7 @@ changed, or their cells are new, resized or moved), REWIRED those of them whose 
 ESTIMATED is a SPEF that estimate_parasitics wrote for the same corner after repair; a net takes the
 first estimate that holds it (global routes leave out nets that have none). OUTPUT holds every net
 of the estimates: a rewired or new net as estimated, any other net as extracted, less its coupling
-to changed nets. A net that keeps its pins keeps its extracted wire as the estimate, since the
+to changed nets, of which it keeps the fraction F (default 0). A net that keeps its pins keeps its extracted wire as the estimate, since the
 router joins the same pins again: a reset-tree net whose driver repair had resized was estimated
 at 194 fF from its global route and at 223 fF extracted, 71 ps on its path. Those couplings belong to wires that the round takes up: a net rerouted from 177 fF
 to 10 fF had run beside an unchanged net for 51 fF of coupling, which the estimate would otherwise
@@ -111,13 +111,25 @@ def node_net(node, owner, nets):
 
 
 def main():
-    if len(sys.argv) < 6:
-        fail('usage: spef_merge.py EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]')
-    extracted_path, changed_path, rewired_path, output_path = sys.argv[1:5]
+    args = sys.argv[1:]
+    retained = 0.0
+    if args[:1] == ['--kept']:
+        if len(args) < 2:
+            fail('--kept needs a fraction')
+        try:
+            retained = float(args[1])
+        except ValueError:
+            fail(f'--kept {args[1]}: not a number')
+        if not 0.0 <= retained <= 1.0:
+            fail(f'--kept {retained}: not a fraction')
+        args = args[2:]
+    if len(args) < 5:
+        fail('usage: spef_merge.py [--kept F] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]')
+    extracted_path, changed_path, rewired_path, output_path = args[:4]
     header, ports, extracted, _, c_unit, r_unit = read_spef(extracted_path)
     estimated = {}
     order = []
-    for estimated_path in sys.argv[5:]:
+    for estimated_path in args[4:]:
         _, _, blocks, names, est_c_unit, est_r_unit = read_spef(estimated_path)
         for name in names:
             if name not in estimated:
@@ -180,7 +192,10 @@ def main():
                         other = [node_net(node, owner, extracted) for node in fields[1:3]]
                         if any(net is not None and net != name and net in changed for net in other):
                             dropped += 1
-                            continue
+                            if retained == 0.0:
+                                continue
+                            fields[-1] = f'{float(fields[-1]) * retained:.6g}'
+                            line = ' '.join(fields)
                     elif len(fields) != 3:
                         fail(f'{extracted_path}: unparsed capacitance in net {name}: {line}')
                     total += float(fields[-1])
@@ -189,7 +204,7 @@ def main():
             out.write('\n'.join(kept) + '\n')
             merged += 1
     print(f'spef_merge: {merged} nets as extracted, {len(order) - merged} as estimated, '
-          f'{dropped} couplings to changed nets dropped')
+          f'{dropped} couplings to changed nets kept at {retained:g}')
 
 
 if __name__ == '__main__':

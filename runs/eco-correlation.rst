@@ -267,3 +267,14 @@ brought back that miss, +69 ps at ``write_data[29]``, 93 of 100 within). An
 estimate made before detailed routing cannot tell which neighbours the
 router will move; the own check ``eco correlation`` therefore stays failed,
 and the item stays in ``signoff/pending`` with these figures.
+
+How much coupling survives a round, measured on both releases' second
+rounds (unchanged nets' coupling to the changed nets, extracted at the
+round's start and in the final layout, slow corner): release 1.0, 590 nets,
+1,235 fF before and 772 fF after (62% kept); release 1.1, 663 nets, 1,307 fF
+and 843 fF (65%). Per net it is nearly all or nothing: ``net19725`` 57 fF to
+0, ``net20680`` 36 fF to 32 fF. Keeping 62% of every such coupling (the
+fraction of release 1.0, with the option ``--kept 0.62`` of
+``spef_merge.py``, which the flow leaves at 0) and timing release 1.1's second round with it gave 93 of 100 setup
+endpoints within 50 ps, largest +56 ps, hold within 6 ps: an average cannot
+serve nets that lose all or nothing, and the flow keeps none.
