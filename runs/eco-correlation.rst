@@ -159,6 +159,12 @@ Three attempts at the second round missed as well:
 The second round traced again
 -----------------------------
 
+The timings below on merged or other parasitics were made with
+``scripts/eco_measure.tcl`` (endpoint slacks as the ECO writes them) and set
+against sign-off's tables or an extraction with ``scripts/eco_correlation.py``;
+merged SPEFs with ``flow/spef_merge.py``, coupling figures with
+``scripts/coupling_kept.py``.
+
 Everything below was run on the release 1.0 build (fresh clone of ec884ed):
 its round 1 database ``5_4_eco`` and its extraction, its round 2 database
 ``5_5_eco`` and sign-off's SPEF and timing of it.
