@@ -163,7 +163,10 @@ The timings below on merged or other parasitics were made with
 ``scripts/eco_measure.tcl`` (endpoint slacks as the ECO writes them) and set
 against sign-off's tables or an extraction with ``scripts/eco_correlation.py``;
 merged SPEFs with ``flow/spef_merge.py``, coupling figures with
-``scripts/coupling_kept.py``.
+``scripts/coupling_kept.py``. Comparisons with release 1.0's own estimates
+and extractions keep the routing stage's SDC (``MEASURE_ROUTE_SDC=1``), as
+that flow's ECO did; comparisons with sign-off's tables from the release 1.1
+flow read the SDC again.
 
 Everything below was run on the release 1.0 build (fresh clone of ec884ed):
 its round 1 database ``5_4_eco`` and its extraction, its round 2 database

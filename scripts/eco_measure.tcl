@@ -9,9 +9,12 @@ load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
-# port budgets count from the register that sign-off would pick on these parasitics
-set ::clock_tree_built 1
-source $::env(POOL_HMR_SDC)
+# Port budgets count from the register that sign-off would pick on these parasitics, as the ECO of
+# release 1.1 reads them; MEASURE_ROUTE_SDC=1 keeps the routing stage's SDC, as release 1.0's ECO did.
+if {![info exists ::env(MEASURE_ROUTE_SDC)] || $::env(MEASURE_ROUTE_SDC) ne "1"} {
+  set ::clock_tree_built 1
+  source $::env(POOL_HMR_SDC)
+}
 set mode_pins [get_ports {test_mode scan_en}]
 sta::redirect_file_begin $::env(MEASURE_OUT)
 set_case_analysis 0 $mode_pins
