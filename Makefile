@@ -87,25 +87,31 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, then the final report and the GDS
-eco: $(RESULTS)/5_5_eco.odb
+eco: $(RESULTS)/5_6_eco.odb
 gds: $(RESULTS)/6_final.gds
 
-# Two rounds: the second reads the wires that the first one routed.
+# Three rounds, each on the wires that the round before it routed. The first two close the layout;
+# the third starts from a layout that is nearly closed, so that it changes few nets and its estimate,
+# made before its routing, lies close to the extraction of its result (runs/eco-correlation.rst).
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@$(DIGEST) eco $@ $(STAMPS)/routing flow/detail_route.tcl $(ECO_SCRIPTS)
 
-$(RESULTS)/5_5_eco.odb: $(STAMPS)/eco
+$(RESULTS)/5_6_eco.odb: $(STAMPS)/eco
 	ECO_INPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_ESTIMATE=global_routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_INPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_ESTIMATE=placement $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	@# Round 1's estimate against the extraction of its result is a figure for the run record, not a
-	@# gate: the own checks hold the last round's estimate to sign-off's timing.
+	ECO_INPUT=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_ESTIMATE=placement $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	@# The first two rounds' estimates against the extraction of their results are figures for the run
+	@# record, not gates: the own checks hold the last round's estimate to sign-off's timing.
 	python3 scripts/eco_correlation.py $(REPORTS)/5_4_eco_endpoints_end.rpt $(REPORTS)/5_5_eco_endpoints_start.rpt \
 	  --label "round 1 against its extraction" | tee $(REPORTS)/5_5_eco_correlation.txt || true
+	python3 scripts/eco_correlation.py $(REPORTS)/5_5_eco_endpoints_end.rpt $(REPORTS)/5_6_eco_endpoints_start.rpt \
+	  --label "round 2 against its extraction" | tee $(REPORTS)/5_6_eco_correlation.txt || true
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_6_eco.odb
+	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # sign-off on the final layout, then the project's own measurements; both run whatever the first gives

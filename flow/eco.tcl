@@ -17,8 +17,8 @@ remove_fillers
 # layer crosses (Metal4 is blocked by the SRAMs, Metal5 runs horizontally, TopMetal1 carries the
 # supply), so they detour round the strip's end: one net estimated at 46 fF came out at 274 fF,
 # with 1,238 um of wire for 250 um between its pins. The first round therefore estimates from
-# global routes, which the router keeps up to date in the incremental session. The second round
-# estimates by placement: its database's guides no longer reach every pin of some nets, and repair
+# global routes, which the router keeps up to date in the incremental session. Later rounds
+# estimate by placement: their databases' guides no longer reach every pin of some nets, and repair
 # stopped there (RSZ-0074).
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_ESTIMATE)

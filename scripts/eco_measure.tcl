@@ -2,7 +2,7 @@
 # (flow/eco.tcl, write_endpoints), for scripts/eco_correlation.py. The run record eco-correlation
 # times a round's result on other parasitics with it: a merged SPEF from flow/spef_merge.py, or an
 # extraction. Run inside the flow's environment:
-#   ECO_INPUT=5_5_eco SPEF_SLOW=... SPEF_FAST=... MEASURE_OUT=... \
+#   ECO_INPUT=5_6_eco SPEF_SLOW=... SPEF_FAST=... MEASURE_OUT=... \
 #   make -C $FLOW_HOME DESIGN_CONFIG=.../flow/config.mk WORK_HOME=... run RUN_SCRIPT=.../scripts/eco_measure.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc

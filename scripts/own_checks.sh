@@ -48,7 +48,7 @@ check "four state" 30 '^FOUR-STATE ' scripts/four_state.sh
 # fast, each endpoint at its worst over the modes
 timing=build/signoff/pool_hmr/timing
 check "eco correlation" 5 '^(pass|FAIL)  eco correlation' python3 scripts/eco_correlation.py \
-  build/orfs/reports/ihp-sg13g2/pool_hmr/base/5_5_eco_endpoints_end.rpt \
+  build/orfs/reports/ihp-sg13g2/pool_hmr/base/5_6_eco_endpoints_end.rpt \
   $timing/func/slow_1p08V_125C/sta.tsv $timing/shift/slow_1p08V_125C/sta.tsv \
   $timing/func/fast_1p32V_m40C/sta.tsv $timing/shift/fast_1p32V_m40C/sta.tsv
 
