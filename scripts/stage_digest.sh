@@ -1,6 +1,7 @@
 #!/bin/sh
 # Digest of one stage's inputs: its section of flow/config.mk and the design-wide head (settings only,
-# comments left out), and the named files.
+# comments left out), and the named files, named relative to the checkout, so that a build folder
+# copied to another checkout of the same commit redoes nothing.
 # Usage: stage_digest.sh STAGE STAMP FILE...  (STAMP is rewritten only when the digest changes)
 set -eu
 stage=$1
@@ -14,7 +15,7 @@ digest=$({
     section == "" || section == stage { print }
   ' flow/config.mk
   for file in "$@"; do
-    echo "== $file"
+    echo "== ${file#"$PWD"/}"
     cat "$file"
   done
 } | sha256sum | cut -d' ' -f1)
