@@ -2,7 +2,7 @@
 """Parasitics for an ECO round's estimate after repair: extracted wires for the nets that repair left
 alone, the round's own estimate for the nets it changed.
 
-Usage: spef_merge.py [--kept F] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
+Usage: spef_merge.py [--kept F] [--kept-pairs PAIRS] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
 
 EXTRACTED is the corner's SPEF of the round's input database (flow/extract.tcl). CHANGED and REWIRED
 are files with one net name a line: CHANGED the nets whose wires the round takes up (their pins
@@ -15,6 +15,9 @@ router joins the same pins again: a reset-tree net whose driver repair had resiz
 at 194 fF from its global route and at 223 fF extracted, 71 ps on its path. Those couplings belong to wires that the round takes up: a net rerouted from 177 fF
 to 10 fF had run beside an unchanged net for 51 fF of coupling, which the estimate would otherwise
 keep. Names are written out in full (no name map), in the units of EXTRACTED.
+
+PAIRS (scripts/guide_coverage.py; the flow gives none) holds a fraction for each pair of an
+unchanged and a changed net, which then replaces F for that pair's couplings.
 """
 import re
 import sys
@@ -113,18 +116,32 @@ def node_net(node, owner, nets):
 def main():
     args = sys.argv[1:]
     retained = 0.0
-    if args[:1] == ['--kept']:
+    pair_kept = {}
+    while args[:1] in (['--kept'], ['--kept-pairs']):
         if len(args) < 2:
-            fail('--kept needs a fraction')
-        try:
-            retained = float(args[1])
-        except ValueError:
-            fail(f'--kept {args[1]}: not a number')
-        if not 0.0 <= retained <= 1.0:
-            fail(f'--kept {retained}: not a fraction')
+            fail(f'{args[0]} needs an argument')
+        if args[0] == '--kept':
+            try:
+                retained = float(args[1])
+            except ValueError:
+                fail(f'--kept {args[1]}: not a number')
+            if not 0.0 <= retained <= 1.0:
+                fail(f'--kept {retained}: not a fraction')
+        else:
+            with open(args[1]) as handle:
+                for number, raw in enumerate(handle, 1):
+                    fields = raw.rstrip('\n').split('\t')
+                    try:
+                        fraction = float(fields[2]) if len(fields) == 3 else -1.0
+                    except ValueError:
+                        fraction = -1.0
+                    if not 0.0 <= fraction <= 1.0:
+                        fail(f'{args[1]}:{number}: not a net pair and a fraction')
+                    pair_kept[(fields[0], fields[1])] = fraction
         args = args[2:]
     if len(args) < 5:
-        fail('usage: spef_merge.py [--kept F] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]')
+        fail('usage: spef_merge.py [--kept F] [--kept-pairs PAIRS] EXTRACTED CHANGED REWIRED OUTPUT '
+             'ESTIMATED [ESTIMATED ...]')
     extracted_path, changed_path, rewired_path, output_path = args[:4]
     header, ports, extracted, _, c_unit, r_unit = read_spef(extracted_path)
     estimated = {}
@@ -190,11 +207,15 @@ def main():
                 elif section == '*CAP':
                     if len(fields) == 4:
                         other = [node_net(node, owner, extracted) for node in fields[1:3]]
-                        if any(net is not None and net != name and net in changed for net in other):
+                        hit = [net for net in other if net is not None and net != name and net in changed]
+                        if hit:
                             dropped += 1
-                            if retained == 0.0:
+                            fraction = retained
+                            if name not in changed:
+                                fraction = pair_kept.get((name, hit[0]), retained)
+                            if fraction == 0.0:
                                 continue
-                            fields[-1] = f'{float(fields[-1]) * retained:.6g}'
+                            fields[-1] = f'{float(fields[-1]) * fraction:.6g}'
                             line = ' '.join(fields)
                     elif len(fields) != 3:
                         fail(f'{extracted_path}: unparsed capacitance in net {name}: {line}')
@@ -203,8 +224,9 @@ def main():
             out.write(f'*D_NET {block[0].split()[1]} {total:.6g}\n')
             out.write('\n'.join(kept) + '\n')
             merged += 1
+    pairs = f', {len(pair_kept)} net pairs at their own fractions' if pair_kept else ''
     print(f'spef_merge: {merged} nets as extracted, {len(order) - merged} as estimated, '
-          f'{dropped} couplings to changed nets kept at {retained:g}')
+          f'{dropped} couplings to changed nets kept at {retained:g}{pairs}')
 
 
 if __name__ == '__main__':

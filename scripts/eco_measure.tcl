@@ -4,6 +4,7 @@
 # extraction. Run inside the flow's environment:
 #   ECO_INPUT=5_6_eco SPEF_SLOW=... SPEF_FAST=... MEASURE_OUT=... \
 #   make -C $FLOW_HOME DESIGN_CONFIG=.../flow/config.mk WORK_HOME=... run RUN_SCRIPT=.../scripts/eco_measure.tcl
+# With MEASURE_PATHS set to a list of pins, their worst setup paths are written too (below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -24,3 +25,15 @@ unset_case_analysis $mode_pins
 report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end \
   -scenes fast -digits 4
 sta::redirect_file_end
+
+# MEASURE_PATHS: pins whose worst setup path at the slow corner, with each stage's load and edge,
+# goes to MEASURE_OUT.paths (function mode, as above)
+if {[info exists ::env(MEASURE_PATHS)] && $::env(MEASURE_PATHS) ne ""} {
+  set_case_analysis 0 $mode_pins
+  sta::redirect_file_begin $::env(MEASURE_OUT).paths
+  foreach pin $::env(MEASURE_PATHS) {
+    report_checks -path_delay max -to [get_pins $pin] -scenes slow -fields {cap slew fanout} -digits 4 \
+      -format full_clock_expanded
+  }
+  sta::redirect_file_end
+}
