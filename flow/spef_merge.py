@@ -2,7 +2,7 @@
 """Parasitics for an ECO round's estimate after repair: extracted wires for the nets that repair left
 alone, the round's own estimate for the nets it changed.
 
-Usage: spef_merge.py [--kept F] [--kept-pairs PAIRS] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
+Usage: spef_merge.py [--kept F] [--kept-pairs PAIRS [--both-sides]] EXTRACTED CHANGED REWIRED OUTPUT ESTIMATED [ESTIMATED ...]
 
 EXTRACTED is the corner's SPEF of the round's input database (flow/extract.tcl). CHANGED and REWIRED
 are files with one net name a line: CHANGED the nets whose wires the round takes up (their pins
@@ -17,7 +17,9 @@ to 10 fF had run beside an unchanged net for 51 fF of coupling, which the estima
 keep. Names are written out in full (no name map), in the units of EXTRACTED.
 
 PAIRS (scripts/guide_coverage.py; the flow gives none) holds a fraction for each pair of an
-unchanged and a changed net, which then replaces F for that pair's couplings.
+unchanged and a changed net, which then replaces F for that pair's couplings. With --both-sides, a
+changed net that keeps its extraction keeps its couplings to unchanged nets in the same fractions
+(none for a pair that PAIRS leaves out), instead of in full.
 """
 import re
 import sys
@@ -117,7 +119,12 @@ def main():
     args = sys.argv[1:]
     retained = 0.0
     pair_kept = {}
-    while args[:1] in (['--kept'], ['--kept-pairs']):
+    both_sides = False
+    while args[:1] in (['--kept'], ['--kept-pairs'], ['--both-sides']):
+        if args[0] == '--both-sides':
+            both_sides = True
+            args = args[1:]
+            continue
         if len(args) < 2:
             fail(f'{args[0]} needs an argument')
         if args[0] == '--kept':
@@ -140,8 +147,10 @@ def main():
                     pair_kept[(fields[0], fields[1])] = fraction
         args = args[2:]
     if len(args) < 5:
-        fail('usage: spef_merge.py [--kept F] [--kept-pairs PAIRS] EXTRACTED CHANGED REWIRED OUTPUT '
-             'ESTIMATED [ESTIMATED ...]')
+        fail('usage: spef_merge.py [--kept F] [--kept-pairs PAIRS [--both-sides]] EXTRACTED CHANGED '
+             'REWIRED OUTPUT ESTIMATED [ESTIMATED ...]')
+    if both_sides and not pair_kept:
+        fail('--both-sides needs --kept-pairs')
     extracted_path, changed_path, rewired_path, output_path = args[:4]
     header, ports, extracted, _, c_unit, r_unit = read_spef(extracted_path)
     estimated = {}
@@ -217,6 +226,14 @@ def main():
                                 continue
                             fields[-1] = f'{float(fields[-1]) * fraction:.6g}'
                             line = ' '.join(fields)
+                        elif both_sides and name in changed:
+                            others = [net for net in other if net is not None and net != name]
+                            if others:
+                                fraction = pair_kept.get((others[0], name), 0.0)
+                                if fraction == 0.0:
+                                    continue
+                                fields[-1] = f'{float(fields[-1]) * fraction:.6g}'
+                                line = ' '.join(fields)
                     elif len(fields) != 3:
                         fail(f'{extracted_path}: unparsed capacitance in net {name}: {line}')
                     total += float(fields[-1])
