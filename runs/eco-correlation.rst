@@ -287,3 +287,96 @@ fraction of release 1.0, with the option ``--kept 0.62`` of
 ``spef_merge.py``, which the flow leaves at 0) and timing release 1.1's second round with it gave 93 of 100 setup
 endpoints within 50 ps, largest +56 ps, hold within 6 ps: an average cannot
 serve nets that lose all or nothing, and the flow keeps none.
+
+Guide coverage, tried and not adopted
+-------------------------------------
+
+Commit 1043157. If the router keeps a rewired net near its old wire, the
+couplings along that stretch survive. The round's global routes show where
+each changed net will run, so each coupling between an unchanged net and a
+changed net can be kept in the share that the changed nets' new guides
+cover of the stretch where the changed net's old wire ran beside the
+unchanged one (same layer and direction, centre lines at most 1.5 um apart).
+``scripts/wire_shapes.tcl`` writes the shapes and guides, and
+``scripts/guide_coverage.py`` the fractions, which ``spef_merge.py
+--kept-pairs`` applies (the flow does not).
+
+On release 1.1's second round (799 couplings of 1,092 unchanged nets to the
+52 changed nets, 1,307 fF before the round; after it 1,208 fF, of which
+843 fF on the same nets and the rest on nets that had none), set against
+each unchanged net's coupling to changed nets in sign-off's extraction:
+
+======================== ================ ================== =================
+guess                    error summed, fF nets over 10 fF off nets over 5 fF off
+======================== ================ ================== =================
+all kept                 1,469            43                 82
+none kept (the flow)     1,208            33                 70
+guide fraction kept      909              25                 55
+======================== ================ ================== =================
+
+The guides are right on the long detours that vanish (``net19725``,
+``net20696``, ``net20782``: no cover, and all their coupling went) and on
+``net20680`` (full cover; 35.7 fF before, 32.0 fF after). Timed against the
+record run's sign-off tables, the estimate with the guide fractions puts
+``u_merge.rd_req[3]`` 17 ps optimistic instead of 63 ps, but the recovery
+checks of the reset tree behind ``place16110`` go from 48 ps to 54 ps
+pessimistic: 94 of the 100 worst setup endpoints within 50 ps, largest
++54 ps at ``u_merge.g_head[2].write_slot[3]`` (hold within 13 ps). That
+tree's net ``net16109`` kept its pins and its extracted 264.8 fF load in
+the estimate; the round gave it a new route that came out at 223.5 fF
+(slow corner, pin loads included). Its two largest neighbours lost 41 fF of
+coupling each, and the guides show that too, but taking the same fractions
+off the changed nets' own side as well (``--both-sides``) made the estimate
+optimistic everywhere: ``net16109`` came to 160.6 fF, and ``net15310``,
+which also kept its pins, 51.3 fF against 89.3 fF at sign-off, since the
+new routes found other neighbours. That gave 79 of the 100 endpoints within
+50 ps, largest -116 ps on the reset tree and 86 to 89 ps on the read-slot
+paths: a net's own load follows its length, not whom it runs beside.
+Timings with the guide fractions were made with ``eco_measure.tcl``
+(``MEASURE_PATHS`` for the loads quoted). Four estimates of the
+second round, all made before its detailed routing, have now missed the
+target (placement, global routes, the extraction less coupling, and the
+guide fractions), each by 54 to 88 ps on a few endpoints.
+
+A third round
+-------------
+
+The error of a round's estimate follows what the round changes. The second
+round of release 1.1 buffers SRAM inputs and hold paths next to long nets
+(21 cells, 52 nets, 42 of them with new pins), and the router then moves
+their neighbours. The flow therefore runs a third round (commit a64133b):
+it starts, like the second, from the extraction of the round before, on a
+layout that is already closed, and repairs only what the flow's own margins
+still ask. On release 1.1's layout it added one slew buffer and two hold
+buffers (3 cells, 6 nets), raising the fast-corner hold from +0.048 ns to
++0.050 ns, the flow's hold margin; the slack of the worst setup endpoint
+stayed at +0.083 ns. Its estimate, made before its detailed routing as in
+the other rounds, lay within 3 ps of the extraction of its result on the
+100 worst setup and the 100 worst hold endpoints (rerun of the round on the
+release 1.1 database at 4 threads; the record run below, at 8 threads,
+wrote the same database byte for byte, MD5 of ``5_6_eco.odb``
+9803be55fa7ac25a243fb65b9b6c373e).
+
+The record run of a64133b (``make signoff SIGNOFF_FLAGS=--record`` in the
+release 1.1 clone, stages before the ECO reused by content digest, all
+three rounds run again; see ``release-1.2.rst``) gave SIGNOFF PASS, and the
+own check passed:
+
+::
+
+  FAIL  eco correlation round 1 against its extraction: setup largest -289 ps, hold largest +60 ps over the 100 worst endpoints (limit 50 ps)
+  FAIL  eco correlation round 2 against its extraction: setup largest -63 ps, hold largest +18 ps over the 100 worst endpoints (limit 50 ps)
+  SIGNOFF PASS pool_hmr: 30 passed; not applicable: frozen, rebuilt, levels, record
+  pass  eco correlation: setup largest -2 ps, hold largest +2 ps over the 100 worst endpoints (limit 50 ps)
+
+The first two lines are figures, not gates. Against sign-off's tables the
+third round's estimate gives the worst setup slack as +0.083 ns (sign-off
++0.0825 ns) and the worst hold slack as +0.050 ns (sign-off +0.0504 ns);
+all 100 worst setup and all 100 worst hold endpoints lie within 2 ps.
+
+This changes the flow, not the estimate: the second round's estimate still
+misses its own result by up to 63 ps (the build reports it as a figure, as
+for the first round), and a last round that had to make larger changes
+would show the same error. What the own check now holds is that the round
+that decides the layout last makes a change small enough for its estimate
+to be trusted, and that its figure agrees with sign-off's.
