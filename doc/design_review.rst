@@ -185,11 +185,14 @@ now.
        release 1.1 the round's estimate drops unchanged nets' coupling to
        the nets it rewires, keeps the extraction of nets that keep their
        pins, and reads the SDC again so that port budgets count from the
-       register sign-off picks. 98 of the 100 worst setup endpoints now lie
-       within 50 ps (69 before), the largest difference is 63 ps (69
-       before), and the item stays open.
-     - run records eco-correlation, release-1.0 and release-1.1; own check
-       ``eco correlation``
+       register sign-off picks; its last round came within 50 ps on 98 of
+       the 100 worst setup endpoints, largest 63 ps. Release 1.2 adds a
+       third round, which starts from the closed layout and changes few
+       nets; its estimate lies within 2 ps of sign-off on the 100 worst
+       setup and hold endpoints. The second round's estimate still misses
+       its result by up to 63 ps (README, Open).
+     - run records eco-correlation, release-1.0, release-1.1 and
+       release-1.2; own check ``eco correlation``
    * - 20
      - The hand-off SDC read the sign-off tool's helper file, which a chip
        team does not have.

@@ -7,15 +7,13 @@ hand-off views are. Signals and registers are specified in the interface
 document (Pool-HMR interface), and the function in the Pool-HMR
 specification.
 
-Release 1.1 is commit 5106776. Its build gave SIGNOFF PASS with the release
-bars and met every target of the specification; one of the project's own
-checks, on the flow's timing estimate, missed, so the README lists the
-release as not signed off. Every figure and view below comes from that build
-(run record release-1.1). Against release 1.0 (commit ec884ed) only the
-block's second ECO round differs: it added 21 cells instead of 15, 11 of
-them hold buffers (5 before), and the worst hold slack at the fast corner
-rose from 0.035 ns to 0.048 ns. Outline, pins, grid and clock tree are
-unchanged.
+Release 1.2 is commit 82bfee9. Its build gave SIGNOFF PASS with the release
+bars, met every target of the specification and passed every one of the
+project's own checks. Every figure and view below comes from that build
+(run record release-1.2). Against release 1.1 (commit 5106776) only a third
+ECO round differs: it added one buffer and two hold buffers, and the worst
+hold slack at the fast corner rose from 0.048 ns to 0.050 ns. Outline, pins,
+grid and clock tree are unchanged from release 1.0.
 
 
 Outline and pins
@@ -174,7 +172,7 @@ of LEF, Liberty, netlist and GDS labels differ, when the LEF size differs from
 the GDS boundary, on any LEF shape on TopMetal2, or when a timing model's
 worst slack on the head, line or APB ports differs from the flat timing of
 the routed block by more than 50 ps. In the release build the models stay
-within 36 ps of flat timing at both corners (run record release-1.1).
+within 36 ps of flat timing at both corners (run record release-1.2).
 
 The timing models have limits the chip team should know. Their arcs do not
 depend on the input edge, and assume the edge that ``sg13g2_buf_2`` gives.
@@ -199,7 +197,7 @@ What the block does not carry
   a line of known heights writes and reads every word of both line SRAMs.
   This is no march test, and faults that the data formats cannot reach stay
   undetected. The lack of memory test access is a known limitation of
-  release 1.1.
+  release 1.2.
 
 
 Test

@@ -135,7 +135,7 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      -
      -
    * - ``eco-correlation.rst``
-     - d0e995a database; f0725e5, 3585d09, ec884ed; release 1.0 build; 7bb6d1a, d245eba, 5106776
+     - d0e995a database; f0725e5, 3585d09, ec884ed; release 1.0 build; 7bb6d1a, d245eba, 5106776; release 1.1 build; 1043157, c7c828c, a64133b
      - ECO rounds rerun on route-5's routed database, estimate against extraction and sign-off
      - round 1 +0.050 estimated, -0.080 extracted (was +0.060, -0.367)
      -
@@ -170,3 +170,21 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 789,825, die 2,902,862
+   * - ``release-1.2.rst`` (record run)
+     - a64133b (release 1.1 build, stages before the ECO reused by content digest)
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, ``runs/signoff.csv`` written; own checks all pass
+     - +0.083 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 789,881, die 2,902,862
+   * - ``release-1.2.rst``
+     - 82bfee9 (fresh clone, empty build folder)
+     - ``make release``: flow, views, view check, sign-off with ``--release``, own checks, mutant proof; SIGNOFF PASS, ``release: pass``
+     - +0.083 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 789,881, die 2,902,862

@@ -333,10 +333,12 @@ new routes found other neighbours. That gave 79 of the 100 endpoints within
 50 ps, largest -116 ps on the reset tree and 86 to 89 ps on the read-slot
 paths: a net's own load follows its length, not whom it runs beside.
 Timings with the guide fractions were made with ``eco_measure.tcl``
-(``MEASURE_PATHS`` for the loads quoted). Four estimates of the
-second round, all made before its detailed routing, have now missed the
-target (placement, global routes, the extraction less coupling, and the
-guide fractions), each by 54 to 88 ps on a few endpoints.
+(``MEASURE_PATHS`` for the loads quoted). Every estimate of the
+second round made before its detailed routing has missed the target on
+some endpoints: placement (-221 ps), global routes for every changed net
+(-88 ps), the extraction with couplings to changed nets dropped (-63 ps),
+kept for nets that keep their pins (+69 ps) or kept at 62% (+56 ps), and
+the guide fractions (+54 ps).
 
 A third round
 -------------

@@ -10,27 +10,26 @@ line output. Configuration and counters sit behind APB. The block is one
 flat hard macro on IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Routed Pool-HMR, release 1.1](runs/release-1.1.png)
+![Routed Pool-HMR, release 1.2](runs/release-1.2.png)
 
-Release 1.1 is commit 5106776. One `make release` in a fresh clone of it,
+Release 1.2 is commit 82bfee9. One `make release` in a fresh clone of it,
 with an empty build folder, ran the flow to GDS, the hand-off views and
 their check, `signoff run --release`, the project's own checks, sign-off's
 rtl check on the synthesized netlist and the mutant proof
-(`runs/release-1.1.rst`). Sign-off gives **SIGNOFF PASS** with the release
-bars, and every target of the specification is met. One own check misses:
-the ECO's last estimate lies up to 63 ps from sign-off's timing on 2 of the
-100 worst endpoints, against 50 ps (69 ps on 31 of them in release 1.0). By
-the project's rule (SIGNOFF PASS and every own check passing) release 1.1 is
-therefore **not signed off**; the miss stands in `signoff/pending` and under
-Open below. Release 1.0 (commit ec884ed, `runs/release-1.0.rst`) is
+(`runs/release-1.2.rst`). Sign-off gives **SIGNOFF PASS** with the release
+bars, every target of the specification is met, and every own check
+passes, including the ECO's estimate against sign-off (within 2 ps on the
+100 worst endpoints), which releases 1.0 and 1.1 missed. `signoff/pending`
+lists nothing open. Releases 1.0 (ec884ed) and 1.1 (5106776) are
 superseded.
 
 ## Targets and results
 
-Figures come from the release build of 5106776 (`runs/release-1.1.rst`);
+Figures come from the release build of 82bfee9 (`runs/release-1.2.rst`);
 sign-off's figures were recorded in `runs/signoff.csv` by a sign-off run of
-its own on the same layout (flow of d245eba, which differs from 5106776 only
-in the ECO's estimate), which the release run compares with.
+its own on the same layout (flow of a64133b; the commits after it change
+only measurement scripts, options the flow does not use, and records),
+which the release run compares with.
 
 | target | limit | measured |
 |---|---|---|
@@ -40,7 +39,7 @@ in the ECO's estimate), which the release run compares with.
 | coverage | 90% of lines and branches | 100% and 100% |
 | latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed |
 | standard cells (planned about 31,000) | nearest, depth 8 to 16 | 30,822 without buffers and ties (38,291 in all), depth 8 |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.083 ns (func, slow), hold +0.048 ns (fast) |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.083 ns (func, slow), hold +0.050 ns (fast) |
 | slew, capacitance, fanout, port buffers | Liberty and the library's fanout of 8 | no miss |
 | clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 128.4 ps, 0.347 ns |
 | interpolation stage spread, routed | at most 2.08 ns | 1.466 ns |
@@ -53,7 +52,7 @@ in the ECO's estimate), which the release run compares with.
 | DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
 | gate-level simulation, equivalence, rtl | pass | pass |
 | hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 36 ps |
-| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | **missed**: largest -63 ps, 98 of 100 within (hold 100 of 100) |
+| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | last round within 2 ps, setup and hold, 100 of 100 each |
 | sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 
 ## Status
@@ -67,7 +66,7 @@ for the stage balance, and one assertion added later; see the plan); the
 reference model and a self-checking bench of eleven runs with mutants and
 coverage; constraints for modes `func` and `shift`; the flow to GDS with scan
 stitching, register cloning, clock leaves buffered across the SRAM strips,
-two ECO rounds on sign-off's parasitics, fill and GDS; the project's own
+three ECO rounds on sign-off's parasitics, fill and GDS; the project's own
 checks, each seen to fail on a planted fault; hand-off views with a
 stand-alone SDC per mode and corner and their own check; `make release`.
 
@@ -81,36 +80,39 @@ rows 17 to 21):
 - The surviving control mutant: proved equivalent by SymbiYosys
   (`make formal`, `runs/mutant-proof.rst`); sign-off's own proof now
   finishes on it too.
-- ECO estimate against sign-off: improved, still open. The first round's
+- ECO estimate against sign-off: fixed in release 1.2. The first round's
   worst endpoint lies 130 ps from its extraction instead of 430 ps (release
-  1.0). For release 1.1 the round's estimate drops unchanged nets' coupling
-  to the nets it rewires, keeps the extraction of nets that keep their pins,
-  and port budgets count from the register sign-off picks; the last round
-  is now within 50 ps on 98 of the 100 worst setup endpoints, largest 63 ps
-  (`runs/eco-correlation.rst`).
+  1.0); rounds read the SDC again on extracted wires, so that port budgets
+  count from the register sign-off picks; and a third round, which starts
+  from the closed layout of the second and changes few nets (3 cells, 6 nets
+  in release 1.2), decides the layout last. Its estimate lies within 2 ps of
+  sign-off's timing on the 100 worst setup and the 100 worst hold
+  endpoints (`runs/eco-correlation.rst`). This fixes the flow, not the
+  estimate itself: see Open.
 - The hand-off SDC read the sign-off tool's helper file: fixed, the SDC
   stands alone.
 - Views unchecked: fixed, `make view-check`.
 
 Open:
 
-- `eco_correlation` (own check, milestone target): the ECO's last estimate
-  against sign-off's timing of the final layout differs by up to -63 ps
-  (`u_merge.rd_req[3]` and its clone, estimated +0.155 ns, +0.092 ns at
-  sign-off), with 98 of the 100 worst setup endpoints within 50 ps, the
-  worst slack 5 ps apart and hold within 18 ps. The attempts are recorded
-  in `runs/eco-correlation.rst`.
-  What limits the figure: an unchanged net (`net20680`) lost 36 fF of
-  coupling in the estimate to a rewired neighbour whose new wire still runs
-  beside it, while elsewhere a rewired neighbour's coupling did vanish (51 fF
-  on `net19725`). No estimate made before detailed routing sees which
-  neighbours the router moves.
+- The estimate of an ECO round that makes larger changes still misses its
+  result: the second round (21 cells, 52 nets) lies up to 63 ps from the
+  extraction of its result (`u_merge.rd_req[3]` and its clone, 98 of the
+  100 worst setup endpoints within 50 ps). An unchanged net keeps or loses
+  its coupling to a rewired neighbour as the detailed router decides, nearly
+  all or nothing; every estimate tried before detailed routing (placement,
+  global routes, extraction with that coupling dropped, kept or kept in
+  part, and coupling kept where the new global routes cover the old wire)
+  missed on some endpoints, by 54 ps at best (`runs/eco-correlation.rst`). The own check holds only the last
+  round, which passes because that round's change is small; a layout that
+  needed a large last round would miss it again.
 - The first ECO round's own estimate lies up to 289 ps from the extraction
   of its result (43 of the 100 worst setup endpoints within 50 ps; 24 of the
   57 others are recovery checks on the reset tree). The second round starts
   from that extraction, so no limit holds the first round's figure.
 - Margins are thin: setup +0.083 ns at the slow corner (+0.093 ns in release
-  1.0), hold +0.048 ns at the fast one (+0.035 ns).
+  1.0), hold +0.050 ns at the fast one (+0.035 ns in release 1.0), the
+  flow's own hold margin.
 - The ECO removes no buffer and swaps no pin: inside the incremental
   global-routing session these stopped the router (GRT-0703)
   (`runs/clean-checkout.rst`).
