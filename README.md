@@ -28,8 +28,9 @@ superseded.
 Figures come from the release build of 82bfee9 (`runs/release-1.2.rst`);
 sign-off's figures were recorded in `runs/signoff.csv` by a sign-off run of
 its own on the same layout (flow of a64133b; the commits after it change
-only measurement scripts, options the flow does not use, and records),
-which the release run compares with.
+only measurement scripts, options of `flow/spef_merge.py` that the flow
+does not use, the file names in the stage digests, and records), which the
+release run compares with.
 
 | target | limit | measured |
 |---|---|---|
