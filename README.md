@@ -114,6 +114,11 @@ Open:
 - Margins are thin: setup +0.083 ns at the slow corner (+0.093 ns in release
   1.0), hold +0.050 ns at the fast one (+0.035 ns in release 1.0), the
   flow's own hold margin.
+- Every ECO round finds four clock-buffer inputs at 0.75 to 0.76 ns, over
+  the flow constraints' 0.75 ns transition limit at the slow corner, and
+  leaves them, since its repairs leave clock pins to the tree; sign-off
+  holds Liberty's limits and the clock-pin slew of 150 ps at typical, both
+  met. Each round therefore runs its design repair even on a closed layout.
 - The ECO removes no buffer and swaps no pin: inside the incremental
   global-routing session these stopped the router (GRT-0703)
   (`runs/clean-checkout.rst`).
