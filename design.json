@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
+    "rtl/mem_bist_cmp.sv",
     "rtl/head_ingress.sv",
     "rtl/sort_window.sv",
     "rtl/sort_buffer.sv",
@@ -15,6 +16,7 @@
     "rtl/line_stream_out.sv",
     "rtl/apb_regs.sv",
     "rtl/core_regs.sv",
+    "rtl/mem_bist.sv",
     "rtl/pool_hmr.sv"
   ],
   "inc": [],
@@ -41,7 +43,8 @@
       "+test=apb +seed=8",
       "+test=arith +seed=9",
       "+test=disable +seed=10",
-      "+test=update_drain +seed=11"
+      "+test=update_drain +seed=11",
+      "+test=bist +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

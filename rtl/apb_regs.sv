@@ -25,7 +25,24 @@ module apb_regs #(
   input  logic         snap_ack,
   input  logic [191:0] snap_bank,
   input  logic         status_loaded,
-  input  logic         status_idle
+  input  logic         status_idle,
+
+  // memory test
+  output logic         bist_req,
+  output logic         bist_check,
+  input  logic         bist_ack,
+  input  logic         bist_done,
+  input  logic         bist_refused,
+  input  logic         bist_checked,
+  input  logic [5:0]   bist_fail,
+  input  logic [17:0]  bist_element,
+  input  logic [5:0]   bist_background,
+  input  logic [53:0]  bist_address,
+  input  logic         bist_first_valid,
+  input  logic [2:0]   bist_first_sram,
+  input  logic [2:0]   bist_first_element,
+  input  logic         bist_first_background,
+  input  logic [8:0]   bist_first_address
 );
 
   localparam logic [31:0] ID_VALUE = {24'h484D52, 8'(WINDOW_DEPTH)};
@@ -46,6 +63,7 @@ module apb_regs #(
   logic snap_ack_seen;
   logic loaded_seen;
   logic idle_seen;
+  logic bist_ack_seen;
 
   // Resets to "running", so an automatic copy after presetn is owed from the first cycle and a
   // configuration write cannot slip in ahead of it. A core that really is in reset shows two cycles later.
@@ -84,6 +102,13 @@ module apb_regs #(
     .q     (idle_seen)
   );
 
+  sync_2ff #(.RESET_VALUE(1'b0)) u_bist_ack_sync (
+    .clk   (pclk),
+    .rst_n (presetn_n),
+    .d     (bist_ack),
+    .q     (bist_ack_seen)
+  );
+
   // address decode
   logic [3:0]  word;
   logic        low_page;
@@ -93,6 +118,11 @@ module apb_regs #(
   logic        status_hit;
   logic        cfg_hit;
   logic        counter_hit;
+  logic        bist_page;
+  logic        bist_ctrl_hit;
+  logic        bist_status_hit;
+  logic        bist_result_hit;
+  logic        bist_hit;
   logic [11:0] cfg_select;
 
   assign word = paddr[5:2];
@@ -103,6 +133,11 @@ module apb_regs #(
   assign status_hit = low_page && word == 4'd2;
   assign cfg_hit = low_page && word[3:2] != 2'd0;
   assign counter_hit = counter_page && word <= 4'd10;
+  assign bist_page = paddr[11:6] == 6'b001000;
+  assign bist_ctrl_hit = bist_page && word == 4'd0;
+  assign bist_status_hit = bist_page && word == 4'd1;
+  assign bist_result_hit = bist_page && word >= 4'd2 && word <= 4'd8;
+  assign bist_hit = bist_ctrl_hit || bist_status_hit || bist_result_hit;
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
@@ -117,6 +152,7 @@ module apb_regs #(
   logic [11:0] cfg_strobe;
   logic        update_strobe;
   logic        snapshot_strobe;
+  logic        bist_strobe;
   logic        start;
   logic        complete;
 
@@ -130,6 +166,8 @@ module apb_regs #(
   logic snap_pending;
   logic snap_valid;
   logic copy_owed;
+  logic bist_busy;
+  logic bist_answered;
 
   // access checks
   logic counter_readable;
@@ -138,10 +176,12 @@ module apb_regs #(
 
   assign counter_readable = core_running && !snap_pending;
 
-  assign access_error = !(id_hit || ctrl_hit || status_hit || cfg_hit || counter_hit)
-                     || (pwrite && (id_hit || status_hit || counter_hit))
+  assign access_error = !(id_hit || ctrl_hit || status_hit || cfg_hit || counter_hit || bist_hit)
+                     || (pwrite && (id_hit || status_hit || counter_hit || bist_status_hit || bist_result_hit))
                      || (pwrite && cfg_hit && copy_owed)
-                     || (pwrite && ctrl_hit && pwdata[1] && !core_running);
+                     || (pwrite && ctrl_hit && pwdata[1] && !core_running)
+                     || (pwrite && bist_ctrl_hit && pwdata[0] && (bist_busy || !core_running))
+                     || (!pwrite && bist_result_hit && bist_busy);
 
   assign read_ok = !pwrite && !access_error && (!counter_hit || counter_readable);
 
@@ -242,6 +282,9 @@ module apb_regs #(
   logic [31:0] register_value;
   logic [31:0] counter_value;
   logic [31:0] counter_view [16];
+  logic [31:0] bist_value;
+  logic [31:0] bist_view [16];
+  logic        bist_shown;
 
   assign status_value = {25'd0, snap_valid, idle_seen, loaded_seen, dirty, !core_running, snap_pending,
                          copy_owed};
@@ -265,8 +308,27 @@ module apb_regs #(
     end
   end
 
+  // The results come straight from clk_core registers, which hold still while BUSY is low.
+  assign bist_shown = !bist_busy && bist_answered;
+
+  assign bist_view[0] = 32'd0;
+  assign bist_view[1] = {18'd0, bist_fail, 3'd0, bist_checked, bist_done && !(|bist_fail), bist_refused,
+                         bist_done, 1'b0} & {32{bist_shown}} | {31'd0, bist_busy};
+  assign bist_view[2] = {bist_first_valid, 4'd0, bist_first_sram, 5'd0, bist_first_element, 3'd0,
+                         bist_first_background, 3'd0, bist_first_address} & {32{bist_shown}};
+
+  for (genvar k = 0; k < 16; k++) begin : g_bist_view
+    if (k >= 3 && k < 9) begin : g_sram
+      assign bist_view[k] = {bist_fail[k-3], 12'd0, bist_element[3*(k-3) +: 3], 3'd0, bist_background[k-3],
+                             3'd0, bist_address[9*(k-3) +: 9]} & {32{bist_shown}};
+    end else if (k >= 9) begin : g_none
+      assign bist_view[k] = 32'd0;
+    end
+  end
+
   assign register_value = register_view[word];
   assign counter_value = counter_view[word];
+  assign bist_value = bist_view[word];
 
   // response
   // A counter read fails if the core reset is seen at the start or in any wait state; the
@@ -290,6 +352,7 @@ module apb_regs #(
       cfg_strobe <= 12'd0;
       update_strobe <= 1'b0;
       snapshot_strobe <= 1'b0;
+      bist_strobe <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       if (!pwrite && counter_hit) begin
@@ -302,6 +365,7 @@ module apb_regs #(
           cfg_strobe <= cfg_select;
           update_strobe <= ctrl_hit && pwdata[0] && !update_pending;
           snapshot_strobe <= ctrl_hit && pwdata[1] && !snap_pending;
+          bist_strobe <= bist_ctrl_hit && pwdata[0];
         end
       end
     end else if (active && wait_count != 2'd0) begin
@@ -318,11 +382,13 @@ module apb_regs #(
       cfg_strobe <= 12'd0;
       update_strobe <= 1'b0;
       snapshot_strobe <= 1'b0;
+      bist_strobe <= 1'b0;
     end
   end
 
   assign prdata_load = start || (counter_final && counter_fail);
-  assign prdata_next = (start && read_ok) ? (counter_hit ? counter_value : register_value) : 32'd0;
+  assign prdata_next = (start && read_ok) ? (counter_hit ? counter_value : bist_page ? bist_value : register_value)
+                                          : 32'd0;
 
   clock_gate u_prdata_gate (
     .clk         (pclk),
@@ -411,6 +477,42 @@ module apb_regs #(
       if (snap_pending && !snap_req && !snap_ack_seen) begin
         snap_req <= 1'b1;
       end
+    end
+  end
+
+  // memory test handshake
+  // BUSY covers the whole four-phase cycle, so a new start cannot meet the previous acknowledge.
+  logic bist_waiting;
+
+  always_ff @(posedge pclk or negedge presetn_n) begin
+    if (!presetn_n) begin
+      bist_busy <= 1'b0;
+      bist_req <= 1'b0;
+      bist_check <= 1'b0;
+      bist_waiting <= 1'b0;
+      bist_answered <= 1'b0;
+    end else if (!core_running) begin
+      bist_busy <= 1'b0;
+      bist_req <= 1'b0;
+      bist_waiting <= 1'b0;
+      bist_answered <= 1'b0;
+    end else if (complete && bist_strobe) begin
+      bist_busy <= 1'b1;
+      bist_check <= pwdata[1];
+      bist_answered <= 1'b0;
+    end else if (bist_req) begin
+      if (bist_ack_seen) begin
+        bist_req <= 1'b0;
+        bist_waiting <= 1'b1;
+        bist_answered <= 1'b1;
+      end
+    end else if (bist_waiting) begin
+      if (!bist_ack_seen) begin
+        bist_busy <= 1'b0;
+        bist_waiting <= 1'b0;
+      end
+    end else if (bist_busy && !bist_ack_seen) begin
+      bist_req <= 1'b1;
     end
   end
 

@@ -14,6 +14,8 @@ module core_regs (
   output logic         snap_ack,
   output logic [191:0] snap_bank,
   input  logic         core_idle,
+  input  logic         bist_active,
+  output logic         apb_running,
   output logic         status_loaded,
   output logic         status_idle,
   output logic [3:0]   cfg_head_enable,
@@ -35,7 +37,6 @@ module core_regs (
   localparam logic [175:0] SHADOW_RESET = {{4{16'h0000}}, {4{18'h10000}}, 8'hE4, 8'h00, 20'h00200, 4'h0};
 
   // synchronizers
-  logic apb_running;
   logic cfg_req_seen;
   logic snap_req_seen;
 
@@ -64,7 +65,7 @@ module core_regs (
   logic cfg_take;
 
   assign copy_pending = cfg_req_seen && !cfg_ack;
-  assign cfg_take = copy_pending && core_idle && apb_running;
+  assign cfg_take = copy_pending && core_idle && apb_running && !bist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

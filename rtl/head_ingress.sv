@@ -3,6 +3,7 @@ module head_ingress (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        hold,
   input  logic [47:0] s_tdata,
   input  logic        s_tvalid,
   input  logic        s_tlast,
@@ -10,7 +11,8 @@ module head_ingress (
   output logic        out_valid,
   output logic [44:0] out_beat,
   output logic        out_last,
-  input  logic        out_ready
+  input  logic        out_ready,
+  output logic        busy
 );
 
   logic        main_valid;
@@ -48,7 +50,7 @@ module head_ingress (
     end else begin
       main_valid <= skid_valid || push || (main_valid && !pop);
       skid_valid <= skid_next;
-      ready <= !skid_next;
+      ready <= !skid_next && !hold;
     end
   end
 
@@ -77,5 +79,6 @@ module head_ingress (
   assign out_valid = main_valid;
   assign out_beat = main_beat;
   assign out_last = main_last;
+  assign busy = main_valid || skid_valid;
 
 endmodule

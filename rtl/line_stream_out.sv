@@ -17,7 +17,11 @@ module line_stream_out (
   output logic        line_tlast,
   input  logic        line_tready,
 
-  output logic        ev_line_sent
+  output logic        ev_line_sent,
+
+  input  logic        bist_capture,
+  output logic [63:0] bist_word,
+  output logic        busy
 );
 
   logic        read_issued;
@@ -58,11 +62,12 @@ module line_stream_out (
 
   // read capture
   // The SRAM data pins settle late in the cycle, so only the line select mux sits before this register.
+  // The memory test reads its words through here as well.
   logic capture_clock;
 
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_issued),
+    .enable      (read_issued || bist_capture),
     .test_enable (scan_en),
     .gclk        (capture_clock)
   );
@@ -70,6 +75,9 @@ module line_stream_out (
   always_ff @(posedge capture_clock) begin
     capture_data <= read_data;
   end
+
+  assign bist_word = capture_data;
+  assign busy = count != 3'd0 || read_req || read_issued || capture_valid;
 
   // FIFO
   logic [64:0] entry [4];

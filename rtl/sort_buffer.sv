@@ -17,7 +17,31 @@ module sort_buffer (
   input  logic        rd_req,
   input  logic        release_half,
   output logic        rd_valid,
-  output logic [43:0] rd_point
+  output logic [43:0] rd_point,
+  output logic        busy,
+
+  // memory test
+  input  logic        test_mode,
+  input  logic        bist_clk,
+  input  logic        bist_en,
+  input  logic        bist_clear,
+  input  logic        bist_op_enable,
+  input  logic        bist_op_write,
+  input  logic        bist_op_read,
+  input  logic [8:0]  bist_op_address,
+  input  logic        bist_op_even,
+  input  logic        bist_op_odd,
+  input  logic        bist_check_enable,
+  input  logic        bist_check_even,
+  input  logic        bist_check_odd,
+  input  logic [2:0]  bist_tag_element,
+  input  logic        bist_tag_background,
+  input  logic [8:0]  bist_tag_address,
+  output logic        bist_fail_pulse,
+  output logic        result_fail,
+  output logic [2:0]  result_element,
+  output logic        result_background,
+  output logic [8:0]  result_address
 );
 
   // half state
@@ -137,6 +161,7 @@ module sort_buffer (
   assign left_after = read_pointer + 9'd1 < read_count;
 
   assign half_ready = closed[read_half];
+  assign busy = (|closed) || write_pending || write_pointer != 9'd0;
   assign rd_remaining = half_ready && (rd_req ? left_after : left_now);
 
   // SRAM port, reads first
@@ -145,6 +170,11 @@ module sort_buffer (
   logic [63:0] sram_data_in;
   logic [63:0] sram_mask;
   logic [63:0] sram_data_out;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_address;
+  logic [63:0] bist_data;
 
   assign sram_enable = rd_req || write_pending;
   assign sram_address = rd_req ? {read_half, read_pointer[7:0]} : write_address;
@@ -152,14 +182,21 @@ module sort_buffer (
   assign sram_mask = {10'b0, {44{1'b1}}, 10'b0};
 
   sram_512x64 u_sram (
-    .clk  (clk),
-    .men  (sram_enable),
-    .wen  (sram_write),
-    .ren  (rd_req),
-    .addr (sram_address),
-    .din  (sram_data_in),
-    .bm   (sram_mask),
-    .dout (sram_data_out)
+    .clk       (clk),
+    .men       (sram_enable),
+    .wen       (sram_write),
+    .ren       (rd_req),
+    .addr      (sram_address),
+    .din       (sram_data_in),
+    .bm        (sram_mask),
+    .dout      (sram_data_out),
+    .test_mode (test_mode),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_address),
+    .bist_din  (bist_data)
   );
 
   // read capture
@@ -185,5 +222,49 @@ module sort_buffer (
 
   assign rd_valid = read_returned;
   assign rd_point = read_capture;
+
+  // memory test
+  // Bits 53:10 come from read_capture, so the data pins that already drive it get no further load.
+  mem_bist_cmp #(
+    .SRAMS         (1),
+    .LOCAL_CAPTURE ({{10{1'b1}}, 44'd0, {10{1'b1}}})
+  ) u_bist_cmp (
+    .clk               (bist_clk),
+    .rst_n             (rst_n),
+    .clear_request     (bist_clear),
+    .op_enable         (bist_op_enable),
+    .op_write          (bist_op_write),
+    .op_read           (bist_op_read),
+    .op_address        (bist_op_address),
+    .op_even           (bist_op_even),
+    .op_odd            (bist_op_odd),
+    .pin_men           (bist_men),
+    .pin_wen           (bist_wen),
+    .pin_ren           (bist_ren),
+    .pin_address       (bist_address),
+    .pin_data          (bist_data),
+    .sram_data_out     ({sram_data_out[63:54], 44'd0, sram_data_out[9:0]}),
+    .captured_word     ({10'd0, read_capture, 10'd0}),
+    .check_enable      (bist_check_enable),
+    .check_even        (bist_check_even),
+    .check_odd         (bist_check_odd),
+    .tag_element       (bist_tag_element),
+    .tag_background    (bist_tag_background),
+    .tag_address       (bist_tag_address),
+    .fail_pulse        (bist_fail_pulse),
+    .result_fail       (result_fail),
+    .result_element    (result_element),
+    .result_background (result_background),
+    .result_address    (result_address)
+  );
+
+  // BIST port handover
+  // The macro moves its pins and clock to the other port as soon as A_BIST_EN changes, so it must only
+  // change with both enables low in the cycles before and after the edge.
+  a_bist_handover: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !($past(bist_en && !test_mode) != (bist_en && !test_mode)
+        && ($past(sram_enable || bist_men) || sram_enable || bist_men))
+  ) else $error("A_BIST_EN switched with an SRAM enable high");
 
 endmodule

@@ -21,7 +21,8 @@ module sort_window #(
   output logic        close_valid,
   input  logic        close_ready,
   output logic        drop_displaced,
-  output logic        drop_overflow
+  output logic        drop_overflow,
+  output logic        busy
 );
 
   logic [43:0]      entry [DEPTH];
@@ -206,5 +207,6 @@ module sort_window #(
 
   assign drop_displaced = drop_displaced_pulse;
   assign drop_overflow = drop_overflow_pulse;
+  assign busy = (|occupied) || closing;
 
 endmodule

@@ -1,14 +1,26 @@
-// Single-port 512x64 SRAM with bit mask; BIST port tied off
+// Single-port 512x64 SRAM with bit mask and BIST port
 module sram_512x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [8:0]  addr,
   input  logic [63:0] din,
   input  logic [63:0] bm,
-  output logic [63:0] dout
+  output logic [63:0] dout,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din
 );
+
+  // scan never hands the SRAM to the BIST port
+  logic bist_select;
+
+  assign bist_select = bist_en && !test_mode;
 
   // A_DLY high as the datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -21,14 +33,14 @@ module sram_512x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        (bm),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_select),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
   );
 
 endmodule

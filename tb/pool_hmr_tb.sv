@@ -39,6 +39,10 @@ module pool_hmr_tb;
   localparam int ADDR_PROFILES = 12'h120;
   localparam int ADDR_LINES = 12'h124;
   localparam int ADDR_NODATA_COLUMNS = 12'h128;
+  localparam int ADDR_BIST_CTRL = 12'h200;
+  localparam int ADDR_BIST_STATUS = 12'h204;
+  localparam int ADDR_BIST_FIRST = 12'h208;
+  localparam int ADDR_BIST_SRAM = 12'h20C;
 
   localparam int STATUS_UPDATE_PENDING = 0;
   localparam int STATUS_SNAPSHOT_PENDING = 1;
@@ -47,6 +51,13 @@ module pool_hmr_tb;
   localparam int STATUS_CONFIG_LOADED = 4;
   localparam int STATUS_CORE_IDLE = 5;
   localparam int STATUS_SNAPSHOT_VALID = 6;
+
+  localparam int BIST_BUSY = 0;
+  localparam int BIST_DONE = 1;
+  localparam int BIST_REFUSED = 2;
+  localparam int BIST_PASS = 3;
+  localparam int BIST_CHECK = 4;
+  localparam int BIST_OPERATION_CYCLES = 20480;
 
   // Run control
 
@@ -244,6 +255,7 @@ module pool_hmr_tb;
   int sink_ready_percent;
   int sink_burst;
   bit sink_hold;
+  int sink_stop_beat = -1;
   bit sink_fire;
   logic [63:0] sink_fire_data;
   bit sink_fire_last;
@@ -254,7 +266,7 @@ module pool_hmr_tb;
   bit sink_burst_ready;
 
   function automatic bit sink_choose_ready();
-    if (sink_hold)
+    if (sink_hold || line_beat_count == sink_stop_beat)
       return 0;
     if (sink_burst > 0) begin
       if (sink_burst_left == 0) begin
@@ -2152,7 +2164,7 @@ module pool_hmr_tb;
     reg_check(ADDR_LINES, 32'h0);
     reg_check(ADDR_NODATA_COLUMNS, 32'h0);
 
-    unmapped = '{12'h00C, 12'h040, 12'h044, 12'h0FC, 12'h12C, 12'h130, 12'h200, 12'h800, 12'hFFC, 12'h00D};
+    unmapped = '{12'h00C, 12'h040, 12'h044, 12'h0FC, 12'h12C, 12'h130, 12'h224, 12'h800, 12'hFFC, 12'h00D};
     foreach (unmapped[i]) begin
       reg_check(unmapped[i], 32'h0, 1);
       reg_write(unmapped[i], $urandom, 1);
@@ -2739,6 +2751,276 @@ module pool_hmr_tb;
                    late_new, early_old));
   endtask
 
+  // Memory test
+
+  real bist_start_time;
+  longint bist_start_cycle;
+  real bist_idle_time;
+  bit bist_hold_watch = 0;
+  bit stall_watch = 0;
+  int stall_run [4];
+  int stall_longest [4];
+
+  // Heads stay stalled through a test, and the longest stall under a refused start is measured
+  always @(negedge clk_core) begin
+    #1;
+    for (int h = 0; h < 4; h++) begin
+      if (bist_hold_watch && head_tready[h] !== 1'b0) begin
+        fail($sformatf("head%0d_tready high during a memory test", h));
+        bist_hold_watch = 0;
+      end
+      if (stall_watch && head_tvalid[h] === 1'b1 && head_tready[h] !== 1'b1) begin
+        stall_run[h]++;
+        if (stall_run[h] > stall_longest[h])
+          stall_longest[h] = stall_run[h];
+      end else
+        stall_run[h] = 0;
+    end
+  end
+
+  function automatic logic [31:0] bist_word(bit valid, int sram, int element, int background, int address);
+    return {valid, 4'h0, 3'(sram), 5'h0, 3'(element), 3'h0, 1'(background), 3'h0, 9'(address)};
+  endfunction
+
+  // The write completes at the pclk rise half a period before the APB server returns
+  task automatic bist_start(bit check);
+    reg_write(ADDR_BIST_CTRL, check ? 32'h3 : 32'h1);
+    bist_start_time = $realtime - PCLK_PERIOD / 2.0;
+    bist_start_cycle = core_cycle;
+  endtask
+
+  // A read samples the register a period and a half before the server returns
+  task automatic bist_wait(output logic [31:0] status, input real limit_us, input string where);
+    real start;
+    start = $realtime;
+    forever begin
+      reg_read(ADDR_BIST_STATUS, status);
+      if (!status[BIST_BUSY]) begin
+        bist_idle_time = $realtime - 1.5 * PCLK_PERIOD;
+        break;
+      end
+      if (status !== 32'h1)
+        fail($sformatf("%s: BIST_STATUS %h while BUSY, expected 1", where, status));
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: BUSY still high after %0.1f us", where, limit_us));
+        break;
+      end
+    end
+  endtask
+
+  task automatic bist_expect(input logic [31:0] status, input logic [31:0] expected_status, input logic [31:0] first,
+                             input logic [31:0] each_sram, input string where);
+    if (status !== expected_status)
+      fail($sformatf("%s: BIST_STATUS %h, expected %h", where, status, expected_status));
+    reg_check(ADDR_BIST_STATUS, expected_status);
+    reg_check(ADDR_BIST_FIRST, first);
+    for (int k = 0; k < 6; k++)
+      reg_check(12'(ADDR_BIST_SRAM + 4 * k), each_sram);
+  endtask
+
+  task automatic case_bist_refused_line();
+    logic [31:0] status;
+    logic [63:0] waiting_data;
+    longint start;
+    note("case: memory test started while the last line beat waits");
+    sink_stop_beat = LINE_BEATS - 1;
+    send_profile_set(4'hF);
+    start = core_cycle;
+    while (!(line_beat_count == LINE_BEATS - 1 && sink_waiting) && core_cycle - start < 20000)
+      @(negedge clk_core);
+    if (line_tvalid !== 1'b1 || line_tlast !== 1'b1)
+      fail("the closing line beat is not waiting");
+    waiting_data = line_tdata;
+    bist_start(0);
+    bist_wait(status, 4.0, "start against a waiting line beat");
+    if (status !== (1 << BIST_REFUSED))
+      fail($sformatf("start against a waiting line beat: BIST_STATUS %h, expected REFUSED alone", status));
+    if (line_tvalid !== 1'b1 || line_tlast !== 1'b1 || line_tdata !== waiting_data)
+      fail("the waiting line beat changed under a refused start");
+    reg_check(ADDR_BIST_FIRST, 32'h0);
+    sink_stop_beat = -1;
+    settle("line held under a refused start");
+  endtask
+
+  task automatic case_bist_refused_profile();
+    logic [31:0] status;
+    note("case: memory test started while profiles arrive");
+    sources_no_gaps();
+    send_profile_set(4'hF);
+    while (source_queue[0].size() > 200)
+      @(negedge clk_core);
+    stall_run = '{0, 0, 0, 0};
+    stall_longest = '{0, 0, 0, 0};
+    stall_watch = 1;
+    bist_start(0);
+    bist_wait(status, 4.0, "start against arriving profiles");
+    stall_watch = 0;
+    if (status !== (1 << BIST_REFUSED))
+      fail($sformatf("start against arriving profiles: BIST_STATUS %h, expected REFUSED alone", status));
+    note($sformatf("refused start stalled the heads for %0d, %0d, %0d and %0d cycles", stall_longest[0],
+                   stall_longest[1], stall_longest[2], stall_longest[3]));
+    for (int h = 0; h < 4; h++)
+      if (stall_longest[h] < 1 || stall_longest[h] > 4)
+        fail($sformatf("head %0d stalled %0d cycles under a refused start, expected 1 to 4", h, stall_longest[h]));
+    settle("profiles arriving under a refused start");
+  endtask
+
+  task automatic case_bist_core_reset();
+    logic [31:0] status;
+    note("case: rst_core_n during a memory test");
+    bist_start(0);
+    wait_core(300);
+    reg_check(ADDR_BIST_STATUS, 32'h1);
+    rst_core_n = 1'b0;
+    status_wait(1 << STATUS_CORE_RESET, 1 << STATUS_CORE_RESET, 20, "core in reset");
+    bist_wait(status, 2.0, "test cut by rst_core_n");
+    if (status !== 32'h0)
+      fail($sformatf("test cut by rst_core_n: BIST_STATUS %h, expected 0", status));
+    reg_write(ADDR_BIST_CTRL, 32'h1, 1);
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    reg_check(ADDR_BIST_FIRST, 32'h0);
+    #17.3;
+    rst_core_n = 1'b1;
+    wait_update_landed();
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    send_profile_set(4'hF);
+    settle("profile after rst_core_n in a memory test");
+  endtask
+
+  task automatic case_bist_apb_reset(config_t cfg);
+    note("case: presetn during a memory test");
+    bist_start(0);
+    wait_core(300);
+    apb_reset_pulse(80.0);
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    reg_check(ADDR_BIST_FIRST, 32'h0);
+    wait_update_landed();
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    configure(cfg);
+  endtask
+
+  // Requests against a running test, then its result and length
+  // rst_core_n falls while the core is still winding down a test that presetn ended
+  task automatic case_bist_reset_in_abort(config_t cfg);
+    note("case: rst_core_n while presetn ends a memory test");
+    bist_start(0);
+    wait_core(300);
+    #($urandom_range(997) / 100.0);
+    presetn = 1'b0;
+    wait_core(6);
+    rst_core_n = 1'b0;
+    #100.0;
+    presetn = 1'b1;
+    apb_after_reset = 1;
+    #17.3;
+    rst_core_n = 1'b1;
+    wait_update_landed();
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    configure(cfg);
+  endtask
+
+  task automatic case_bist_normal(config_t next);
+    logic [31:0] status;
+    real busy_cycles;
+    note("case: memory test with requests during it");
+    bist_start(0);
+    reg_write(ADDR_BIST_CTRL, 32'h1, 1);
+    reg_write(ADDR_BIST_CTRL, 32'h3, 1);
+    reg_check(ADDR_BIST_FIRST, 32'h0, 1);
+    for (int k = 0; k < 6; k++)
+      reg_check(12'(ADDR_BIST_SRAM + 4 * k), 32'h0, 1);
+    reg_check(ADDR_BIST_STATUS, 32'h1);
+
+    bist_hold_watch = 1;
+    send_profile_set(4'hF);
+    write_config(next);
+    request_update();
+    status_expect(STATUS_UPDATE_PENDING, 1, "update requested during a memory test");
+    status_expect(STATUS_CONFIG_LOADED, 1, "update requested during a memory test");
+    check_counters("snapshot during a memory test");
+    while (core_cycle < bist_start_cycle + BIST_OPERATION_CYCLES - 1000)
+      @(negedge clk_core);
+    status_expect(STATUS_UPDATE_PENDING, 1, "update waits for the memory test");
+    reg_check(ADDR_BIST_STATUS, 32'h1);
+    while ($realtime < bist_start_time + BIST_OPERATION_CYCLES * core_period)
+      @(negedge clk_core);
+    bist_hold_watch = 0;
+
+    bist_wait(status, 10.0, "normal test");
+    busy_cycles = (bist_idle_time - bist_start_time) / core_period;
+    note($sformatf("memory test BUSY for %0.1f core cycles", busy_cycles));
+    if (busy_cycles < BIST_OPERATION_CYCLES || busy_cycles > BIST_OPERATION_CYCLES + 120)
+      fail($sformatf("memory test BUSY for %0.1f core cycles, expected %0d to %0d", busy_cycles,
+                     BIST_OPERATION_CYCLES, BIST_OPERATION_CYCLES + 120));
+    bist_expect(status, (1 << BIST_DONE) | (1 << BIST_PASS), 32'h0, 32'h0, "normal test");
+
+    // window for the power of a running test, inside its operations
+    $display("FIGURE bist_start_ns %0d", int'(bist_start_time + 50 * core_period));
+    $display("FIGURE bist_end_ns %0d", int'(bist_start_time + BIST_OPERATION_CYCLES * core_period));
+    candidates.delete();
+    candidates.push_back(next);
+    wait_update_landed();
+    settle("profiles offered during a memory test");
+  endtask
+
+  task automatic case_bist_check();
+    logic [31:0] status;
+    note("case: comparator-check memory test");
+    bist_start(1);
+    wait_core(BIST_OPERATION_CYCLES);
+    bist_wait(status, 10.0, "comparator check");
+    bist_expect(status, 32'h3F00 | (1 << BIST_CHECK) | (1 << BIST_DONE), bist_word(1, 0, 1, 0, 0),
+                bist_word(1, 0, 1, 0, 0), "comparator check");
+  endtask
+
+  task automatic test_bist();
+    config_t cfg;
+    config_t next;
+    note("memory test registers after reset");
+    reg_check(ADDR_BIST_STATUS, 32'h0);
+    reg_check(ADDR_BIST_FIRST, 32'h0);
+    for (int k = 0; k < 6; k++)
+      reg_check(12'(ADDR_BIST_SRAM + 4 * k), 32'h0);
+    reg_check(ADDR_BIST_CTRL, 32'h0);
+    for (int a = ADDR_BIST_STATUS; a <= ADDR_BIST_SRAM + 20; a += 4)
+      reg_write(12'(a), 32'h3, 1);
+    reg_check(12'(ADDR_BIST_SRAM + 24), 32'h0, 1);
+
+    cfg = base_config();
+    cfg.gap_limit = 20'h00E00;
+    cfg.quality_threshold = 8'd20;
+    for (int h = 0; h < 4; h++) begin
+      cfg.gain[h] = 18'h0E000 + 18'h01800 * h;
+      cfg.offset[h] = 16'(-300 + 170 * h);
+    end
+    configure(cfg);
+    send_profile_set(4'hF);
+    settle("before the memory tests");
+
+    case_bist_refused_line();
+    case_bist_refused_profile();
+    case_bist_core_reset();
+    case_bist_apb_reset(cfg);
+    case_bist_reset_in_abort(cfg);
+
+    next = cfg;
+    next.priority_order = 8'h39;
+    for (int h = 0; h < 4; h++) begin
+      next.gain[h] = 18'h11000 + 18'h00C00 * h;
+      next.offset[h] = 16'(90 - 60 * h);
+    end
+    case_bist_normal(next);
+    case_bist_check();
+
+    note("profiles after the memory tests");
+    for (int p = 0; p < 3; p++)
+      send_profile_set(4'hF);
+    settle("profiles after the memory tests");
+    for (int a = ADDR_HEAD_ENABLE; a <= ADDR_OFFSET + 24; a += 4)
+      reg_check(12'(a), config_register(apb_config, 12'(a)));
+    check_counters("after the memory tests");
+  endtask
+
   // Main
 
   initial begin
@@ -2791,6 +3073,7 @@ module pool_hmr_tb;
       "arith": test_arith();
       "disable": test_disable();
       "update_drain": test_update_drain();
+      "bist": test_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
