@@ -24,7 +24,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_rol
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
 ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/spef_merge.py
 
-.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state views view-check cts route eco gds signoff release rtl-synthesized clean-flow FORCE
+.PHONY: all synth floorplan place check-placed ci ci-function ci-early four-state bist-faults views view-check cts route eco gds signoff release rtl-synthesized clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -114,12 +114,17 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_6_eco.odb
 	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
+# Power and static IR drop of the final layout while the memory test runs, the block's highest-current
+# state, judged by sign-off's power and ir checks in a configuration of their own.
+BIST_POWER = signoff run signoff/pool_hmr_bist.toml --only power,ir --out build/signoff/pool_hmr_bist -j 8
+
 # sign-off on the final layout, then the project's own measurements; both run whatever the first gives
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	signoff run signoff/pool_hmr.toml -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
+	$(BIST_POWER) || status=1; \
 	if [ -f scripts/own_checks.sh ]; then bash scripts/own_checks.sh || status=1; fi; \
 	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
 	exit $$status
@@ -135,6 +140,7 @@ release: $(RESULTS)/6_final.gds
 	scripts/view_check.sh || status=1; \
 	signoff run signoff/pool_hmr.toml -j 8 --release || status=$$?; \
 	python3 flow/signoff_summary.py build/signoff/pool_hmr/report.json || status=1; \
+	$(BIST_POWER) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	$(MAKE) --no-print-directory rtl-synthesized || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
@@ -152,7 +158,7 @@ check-placed: $(RESULTS)/3_3_place_gp.odb
 
 # CI: sign-off's function checks, the flow through global placement, the placed checks, the early
 # sign-off run and the four-state check
-ci: ci-function place check-placed ci-early four-state
+ci: ci-function place check-placed ci-early four-state bist-faults
 
 SIGNOFF_CONFIG = signoff/pool_hmr.toml
 
@@ -166,6 +172,10 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 
 four-state:
 	scripts/four_state.sh
+
+# memory test against faults planted in the SRAM models
+bist-faults:
+	scripts/bist_faults.sh
 
 # equivalence proof of the sort window's surviving control mutant
 .PHONY: formal

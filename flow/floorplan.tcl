@@ -1,4 +1,4 @@
-# Scan flops first, then a core sized from the mapped area
+# Scan flops first, then the frozen core and die
 
 # Scan replacement must come before the power grid: on IHP it crashes once the grid exists.
 scan_replace
@@ -30,16 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 52% utilization, 1.6 wide to 1 high, on whole sites and rows
-set utilization 0.52
-set aspect 1.6
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# Frozen outline of release 1.2: the core was sized there from the mapped area at 52%, 1.6 wide to 1
+# high, on whole sites and rows. Later cells fill it; they do not move the die, macros or pins.
+set core_width 2125.92
+set core_height 1330.56
 
 # The margin keeps pin escapes clear of the rows; both are on the track grid.
+set site_width 0.48
+set row_height 3.78
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set ::env(CORE_AREA) [list $margin_x $margin_y \

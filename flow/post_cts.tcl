@@ -74,6 +74,7 @@ dict for {role inst} [sram_roles] {
   set output [odb::dbNet_create $block "sram_clock_$role"]
   [$buffer findITerm X] connect $output
   $pin connect $output
+  [$inst findITerm A_BIST_CLK] connect $output
 
   # first guess: the driver's arrival plus one buffer
   set ranked [lsort -real -index 0 [lmap tap $taps {

@@ -74,8 +74,34 @@ check "aspect near 1.6" {
   format "core %.1f x %.1f um, %.3f" [microns [$core dx]] [microns [$core dy]] $aspect
 }
 
+# The outline is frozen at release 1.2: later cells fill the core and move no edge.
+check "frozen outline" {
+  set want {die 0 0 2145.12 1353.24 core 9.6 11.34 2135.52 1341.9}
+  set have [list die {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}] \
+    core {*}[lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]]
+  foreach a $want b $have {
+    must {[string is double $a] ? abs($a - $b) < 0.001 : $a eq $b} "outline $have, frozen $want"
+  }
+  format "die 2145.12 x 1353.24 um, core 2125.92 x 1330.56 um at (9.6, 11.34)"
+}
+
 # SRAMs
 set roles [sram_roles]
+
+# The macro clocks its BIST port from A_BIST_CLK while A_BIST_EN is high, and test reads are timed
+# from A_CLK, so both pins hang on one net: clk_core before the tree, the SRAM's own early net after it.
+check "SRAM clock pins on one net" {
+  foreach role [dict keys $roles] {
+    set inst [dict get $roles $role]
+    set clock [[$inst findITerm A_CLK] getNet]
+    set bist_clock [[$inst findITerm A_BIST_CLK] getNet]
+    must {$clock ne "NULL" && $bist_clock ne "NULL"} "$role has an open clock pin"
+    must {$clock eq $bist_clock} "$role: A_CLK on [$clock getName], A_BIST_CLK on [$bist_clock getName]"
+    must {![string match sram_clock_* [$clock getName]] || [$clock getName] eq "sram_clock_$role"} \
+      "$role clocked from [$clock getName]"
+  }
+  format "A_CLK and A_BIST_CLK of all %d SRAMs on one net each" [dict size $roles]
+}
 set pins_up {}
 foreach role [dict keys $roles] {
   set inst [dict get $roles $role]

@@ -130,6 +130,30 @@ from = ["u_core_regs.snap_bank"]
 to = ["u_apb_regs.prdata"]
 reason = "the snapshot bank stays still between snapshots, and a counter read completes only with no snapshot pending and after the acknowledge has passed its synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.bist_req"]
+to = ["u_mem_bist.u_req_sync.stage1"]
+reason = "the memory-test start is the level of a four-phase handshake of its own, synchronized in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_bist.bist_ack"]
+to = ["u_apb_regs.u_bist_ack_sync.stage1"]
+reason = "the memory-test acknowledge is a registered level in clk_core, synchronized in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.bist_check"]
+to = ["u_mem_bist.result_check"]
+reason = "the comparator-check select stays still while the start request is high, and the core samples it only when it judges the request, after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_bist.result_*", "u_buffer*.u_bist_cmp.result_*", "u_lines.u_bist_cmp.result_*"]
+to = ["u_apb_regs.prdata"]
+reason = "the memory-test results change only between a start request reaching the core and its acknowledge, and the APB side reads them only while no start is pending, after the acknowledge has passed its synchronizer and fallen again"
+
 # own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/four_state_ready_unreset.patch"
@@ -161,6 +185,13 @@ patch = "tests/faults/fanout_extra_sinks.patch"
 build = "openroad -exit -no_init tests/faults/fanout_extra_sinks.tcl"
 command = "python3 scripts/fanout_sinks.py"
 says = "FAIL  fanout: "
+
+[[fault]]
+patch = "tests/faults/sram_bist_clock_apart.patch"
+build = "openroad -exit -no_init tests/faults/sram_bist_clock_apart.tcl"
+command = "scripts/layout_check.sh"
+says = "FAIL  SRAM clock pins on one net: LS1: A_CLK on sram_clock_LS1, A_BIST_CLK on clk_core"
+needs = ["build/orfs/results/ihp-sg13g2/pool_hmr/base/2_floorplan.odb", "build/orfs/results/ihp-sg13g2/pool_hmr/base/1_synth.odb"]
 
 [[fault]]
 patch = "tests/faults/signal_on_topmetal1.patch"
