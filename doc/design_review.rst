@@ -206,3 +206,81 @@ now.
      - An own view check compares pins, size, TopMetal2 and per-group slack
        of the timing models against flat timing, with a planted fault.
      - ``make view-check``; run record release-1.0
+
+
+Memory test access (release 1.3)
+--------------------------------
+
+The plan's section on memory test access was reviewed against release 1.2
+(its RTL, flow hooks and the SRAM's Liberty and model) before the RTL was
+written, for faults where the change meets the existing design. Rows 22 to 27
+are rows 13 to 18 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - ``A_BIST_CLK`` would not share ``A_CLK``'s net. The flow takes only
+       ``A_CLK`` off the tree and hangs it on an early net 0.6 ns ahead of the
+       registers, so a ``A_BIST_CLK`` tied to ``clk_core`` gets an ordinary
+       leaf. With ``A_BIST_EN`` high the array runs on that later edge while
+       sign-off times ``A_DOUT`` from ``A_CLK``, and the BIST inputs lose
+       their lead against the 1.05 ns hold.
+     - high
+     - Both clock pins of each SRAM come off the tree and hang on its early
+       net (flow/cts.tcl, flow/post_cts.tcl).
+     - layout check ``SRAM clock pins on one net`` (with a planted fault);
+       sign-off slack on the BIST pins
+   * - 23
+     - The compare cannot see whole words. The line SRAMs share one capture
+       register behind ``read_line``, which follows functional reads only,
+       so in a parallel march a stuck bit in line SRAM 1 passes. The sort
+       buffer captures bits 53:10 only, so a stuck bit in a head SRAM's bits
+       9:0 or 63:54 always passes.
+     - high
+     - The controller sets ``read_line`` and tests the line SRAMs one after
+       the other. Capture flops are added on the head SRAMs' unused bits.
+     - ``make bist-faults``: stuck bits in head SRAM 1 and in head SRAM 3's
+       bit 60, an address fault in line SRAM 1
+   * - 24
+     - The start races the registered ``tready``. With every unit idle the
+       start is accepted at edge t while head 0 hands over a one-beat profile
+       on the same edge, so the point is written with ``A_BIST_EN`` high.
+       Also, beat 511 may wait under ``line_tready`` low, and forcing
+       ``line_tvalid`` low would withdraw a valid beat and lose ``tlast``.
+     - high
+     - A start request holds every head ``tready`` low for two cycles, then
+       the core is judged idle with ``line_tvalid`` low as one condition.
+       ``line_tvalid`` is never forced.
+     - ``bist``: a start while profiles arrive and while beat 511 waits under
+       ``line_tready`` low; assertion ``a_bist_handover`` in every run
+   * - 25
+     - The outline would grow. The floorplan hook sizes the core from the
+       synthesized area at 52%, so the new cells would grow the die past its
+       goal of 2,902,900 um2 and move every macro and pin.
+     - high
+     - The flow takes release 1.2's die and core as fixed values.
+     - sign-off goals check (``die_area_um2``); placed-design check
+       ``frozen outline``
+   * - 26
+     - A modified copy of the kit's SRAM model for the fault test would
+       commit a kit file.
+     - medium
+     - Faults are planted by hierarchical force on the kit's model from the
+       project's test.
+     - ``make bist-faults``, in ``make ci``
+   * - 27
+     - Sending the start through the configuration-update handshake would
+       copy a half-written configuration and wait for idle instead of
+       refusing, and the snapshot handshake would overwrite the counter bank.
+     - medium
+     - The start has a request and acknowledge of its own, listed with the
+       other crossings.
+     - sign-off crossings check; ``bist``: an update and a snapshot during a
+       test

@@ -189,15 +189,6 @@ What the block does not carry
   cover the macro's area on every layer that the density rules count, from
   Activ and GatPoly to TopMetal2, keeping clear of the macro's shapes, and the
   chip's DRC must check density with the macro in place.
-- Memory test access. The BIST ports of the six SRAMs are tied off inside the
-  block, and scan stops at the SRAM pins, so neither scan nor a memory BIST
-  reaches the arrays from the chip. The arrays can be exercised only through
-  the function: profiles with chosen X and Z values fill the sort buffers and
-  come back, interpolated, on the line stream, and with gain 1.0 and offset 0
-  a line of known heights writes and reads every word of both line SRAMs.
-  This is no march test, and faults that the data formats cannot reach stay
-  undetected. The lack of memory test access is a known limitation of
-  release 1.2.
 
 
 Test
@@ -209,3 +200,44 @@ both are 1 and both clocks run at 25 MHz. There are eight chains: chains 0 to
 247, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
 ``scan_en`` is 0. In ``test_mode`` the reset synchronizers pass the reset
 pins straight to every flop.
+
+
+Memory test
+-----------
+
+The block tests its six SRAMs itself with an at-speed March C- through the
+SRAMs' BIST ports, in ``clk_core`` at 120 MHz, started and read over APB. The
+march, registers and outcomes are specified in the interface document
+(Pool-HMR interface, section Memory test). A chip runs it like this:
+
+#. Stop the head sources and let the last line leave (``line_tready`` high),
+   or run the test before traffic starts, for instance after reset and
+   configuration.
+#. Write ``BIST_CTRL`` (0x200) with 0x1 (``START``).
+#. Poll ``BIST_STATUS`` (0x204) until bit 0 (``BUSY``) is low. At 120 MHz the
+   test takes 20,486 ``clk_core`` cycles, 170.7 us, after the core accepts the
+   start.
+#. If bit 2 (``REFUSED``) is set, the core was not idle and nothing ran.
+   Stop traffic and start again.
+#. Otherwise bit 1 (``DONE``) is set, and bit 3 (``PASS``) says that all six
+   SRAMs passed. Bits 13:8 (``FAIL``) name the failing SRAMs (0 to 3 the head
+   sort buffers, 4 and 5 the line SRAMs). ``BIST_FIRST`` (0x208) gives the
+   first failing read of the test and ``BIST_SRAM<k>`` (0x20C + 4k) each
+   SRAM's first failing read: element, background and address.
+
+Writing 0x3 (``START`` and ``CHECK``) runs a comparator check: every expected
+word is inverted, so a working block reports all six SRAMs failing at element
+1, background 0, address 0. It shows in the field that the compare and result
+logic work. During a test the head ports accept nothing, a configuration
+update waits until the end, and the SRAM contents are lost, which does no
+harm because every buffer is empty when a test may start. The configuration,
+counters and line order are kept. A reset of either domain ends the test.
+
+The test covers stuck-at, transition, address-decoder and most coupling
+faults of the arrays, with a solid and a checkerboard background, and the
+BIST port's own path in each macro. It does not cover the functional port's
+address and data paths between the logic and the macro pins (scan reaches
+those up to the pins), the write mask (``A_BIST_BM`` is held high), retention
+faults (no pause), faults that only show at other voltages or temperatures,
+or the test's own controller beyond what the comparator check shows. It has
+no diagnosis beyond the first failing read of each SRAM.

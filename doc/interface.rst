@@ -80,9 +80,13 @@ offset     register              access reset         fields
 0x120      ``PROFILES``          RO     0             bits 15:0, snapshot, lines started
 0x124      ``LINES``             RO     0             bits 15:0, snapshot, lines sent
 0x128      ``NODATA_COLUMNS``    RO     0             bits 31:0, snapshot
+0x200      ``BIST_CTRL``         WO                   bit 0 ``START``, bit 1 ``CHECK``
+0x204      ``BIST_STATUS``       RO     0             see Memory test
+0x208      ``BIST_FIRST``        RO     0             see Memory test
+0x20C+4k   ``BIST_SRAM<k>``      RO     0             see Memory test, k = 0 to 5
 ========== ===================== ====== ============= ======================================
 
-Unused bits read 0 and are ignored on write. ``CTRL`` reads 0. An address
+Unused bits read 0 and are ignored on write. ``CTRL`` and ``BIST_CTRL`` read 0. An address
 that is not in the map, and a write to a read-only register, end with
 ``apb_pslverr``.
 
@@ -198,3 +202,135 @@ A disabled head keeps ``head<h>_tready`` low and is cleared. After it is
 enabled, its source must start on the profile that the other heads' sources
 will have their next unread profile on; the plain way is to restart every
 source together (see the specification, section Head enable).
+
+
+Memory test
+-----------
+
+The block tests its six SRAMs at speed with a March C- through the SRAMs'
+BIST ports, started and read over APB. The SRAMs are numbered k = 0 to 3 for
+the sort buffers of heads 0 to 3, 4 for line SRAM 0 and 5 for line SRAM 1.
+A test runs only from an idle core and leaves the configuration, the counters
+and the line order as they were. The SRAM contents are undefined afterwards,
+which is harmless because every half and every line SRAM is empty when a test
+may start.
+
+The march has six elements, each over all 512 addresses, one operation a
+cycle:
+
+======= ========= =================
+element order     operations
+======= ========= =================
+0       up        write 0
+1       up        read 0, write 1
+2       up        read 1, write 0
+3       down      read 0, write 1
+4       down      read 1, write 0
+5       up        read 0
+======= ========= =================
+
+"0" and "1" stand for the background and its inverse. The march runs once
+with the solid background (background 0, every bit 0) and once with the
+checkerboard (background 1, bit i of the word at address a is i[0] XOR a[0],
+0xAAAA_AAAA_AAAA_AAAA at even addresses). SRAMs 0 to 4 run both passes
+together, then SRAM 5 runs both alone, because the two line SRAMs share one
+read capture register. A pass is 5,120 cycles, and the test 20,480 operation
+cycles. Every write writes all 64 bits.
+
+From the edge at which the core accepts the start to its acknowledge the test
+takes 20,486 ``clk_core`` cycles (170.7 us at 120 MHz): the operations and six
+cycles of pipeline. With ``pclk`` at 50 MHz ``BUSY`` stays high for about
+8,543 ``pclk`` cycles after the ``START`` write, and for about 10 after a
+refused start.
+
+A read fails when any of its 64 bits differs from the expected word. Each
+SRAM keeps a fail flag and the element, background and address of its first
+failing read. The block also keeps the first failing read of the whole test,
+in time order; where several SRAMs fail in the same cycle, the lowest number
+is taken. A comparator-check test (``CHECK`` set with ``START``) runs the same
+march with every expected read word inverted, so every read must fail: all
+six SRAMs fail with element 1, background 0 and address 0, and ``BIST_FIRST``
+names SRAM 0.
+
+Software starts a test and waits for it like this:
+
+#. Write ``BIST_CTRL`` with ``START`` (and ``CHECK`` for a comparator check).
+#. Poll ``BIST_STATUS`` until ``BUSY`` is low.
+#. If ``REFUSED`` is set, the core was busy and nothing ran. Let traffic stop
+   and start again.
+#. Otherwise ``DONE`` is set. ``PASS`` says that no SRAM failed, ``FAIL``
+   names the failing SRAMs, and ``BIST_FIRST`` and ``BIST_SRAM<k>`` give the
+   first failing reads.
+
+``BIST_STATUS`` fields:
+
+====== ============== ======================================================
+bit    field          meaning
+====== ============== ======================================================
+0      ``BUSY``       a start was written and the core's answer has not yet
+                      crossed back
+1      ``DONE``       the last start ran a test to its end
+2      ``REFUSED``    the last start found the core busy, and nothing ran
+3      ``PASS``       ``DONE`` and no SRAM failed
+4      ``CHECK``      the last test was a comparator check
+13:8   ``FAIL``       bit 8 + k is set when SRAM k failed
+====== ============== ======================================================
+
+Bits 13:1 read 0 while ``BUSY`` is high, and after either reset until a start
+has been answered. A refused start leaves ``CHECK`` at 0. ``BIST_FIRST`` holds the first failing read of the test in bit 31
+(``VALID``, a read failed), bits 26:24 (SRAM), bits 18:16 (element), bit 12
+(background) and bits 8:0 (address). ``BIST_SRAM<k>`` holds SRAM k's first
+failing read in the same fields, with bit 31 (``FAIL``) in place of ``VALID``
+and bits 26:24 reading 0. Both read 0 when nothing failed, and until a start
+has been answered since either reset.
+
+The start crosses to ``clk_core`` on a four-phase request and acknowledge of
+its own, with ``CHECK`` held still while the request is high. The results
+change only between a start request reaching the core and its acknowledge,
+and the APB side reads them only when ``BUSY`` is low, so a result read needs
+no wait state.
+
+On a start request the core first holds every ``head<h>_tready`` low and waits
+two cycles, so that no beat is accepted on the edge at which the decision is
+made. It then judges the core idle: no beat in any head register or sort
+window, no point in any sort-buffer half, the walker and the pipeline empty,
+both line SRAMs free, the output FIFO and its reads empty and ``line_tvalid``
+low. If the core is idle, the test runs and ``head<h>_tready`` stays low to its
+end. If not, the start is refused and ``head<h>_tready`` is released at once,
+four cycles after it fell. A profile whose beats so far all carried
+``no_point`` leaves nothing in the window, so it does not make the core busy.
+The test does not touch it, and it continues after the test.
+``line_tvalid`` is never forced low, because a valid beat must not be
+withdrawn. Configuration copies wait from the request until the test ends.
+
+Outcomes where requests meet:
+
+================================================ ==============================================
+case                                             outcome
+================================================ ==============================================
+``START`` while ``BUSY``                         ends with ``apb_pslverr``, nothing changes
+``START`` while ``CORE_RESET``                   ends with ``apb_pslverr``, nothing changes
+``BIST_FIRST`` or ``BIST_SRAM<k>`` read while    ends with ``apb_pslverr``, reads 0
+``BUSY``
+start while a profile arrives or is held         refused; the profile completes as if no
+anywhere in the core                             request had come, ``tready`` low for four
+                                                 cycles
+start while a line beat waits under              refused; the beat and its ``line_tlast`` stay
+``line_tready`` low                              valid
+start while a configuration copy is pending      the test runs first if the core is idle, and
+                                                 the copy lands after it
+``UPDATE`` or configuration write during a test  accepted as usual; the copy lands after the
+                                                 test
+head beats offered during a test                 not accepted, ``tready`` stays low
+snapshot during a test                           served as usual
+``rst_core_n`` during a test                     the test ends at once with the BIST ports
+                                                 released, ``BUSY`` and ``DONE`` clear on the
+                                                 APB side once it sees ``CORE_RESET``; a
+                                                 result read in the two ``pclk`` cycles
+                                                 before can return a mix of old and cleared
+                                                 bits
+``presetn`` during a test                        the core ends the test within four
+                                                 ``clk_core`` cycles of seeing the reset,
+                                                 the APB side clears, ``DONE`` reads 0
+first profile after a test                       processed as if no test had run
+================================================ ==============================================

@@ -25,6 +25,15 @@ to the top (``a_shadow_stable``: the shadow configuration holds while a
 column is in flight). It is not synthesized, and the synthesized netlist is
 the same as that of eadf77a.
 
+The freeze was lifted once more, for release 1.3 and for one change alone:
+the memory test (section Memory test). Its reason is the known limitation of
+release 1.2 in the integration notes, where the SRAMs' BIST ports were tied
+off, so that neither scan nor a memory test reached the arrays. It touches
+the SRAM wrapper, the sort buffers, the line buffer and output (the line read
+select and the capture gate), the head registers (``tready`` hold), the core
+and APB register files and two new units, ``mem_bist`` and ``mem_bist_cmp``.
+With no test started the function is unchanged.
+
 
 Data formats
 ------------
@@ -302,6 +311,13 @@ snapshot bank               qualified   held still between snapshots, read only
                                         when no snapshot is pending
 status to APB               2-flop      levels only
 other domain's reset pin    2-flop      clears a pending handshake
+memory-test start request,  2-flop      levels of a four-phase handshake of its
+acknowledge                             own
+comparator-check select     qualified   held still while the start request is
+                                        high
+memory-test results         qualified   change only between a start request
+                                        reaching the core and its acknowledge,
+                                        read only when no start is pending
 =========================== =========== ===========================================
 
 
@@ -355,9 +371,13 @@ takes 476,637 um2 at depth 8, and scan replacement adds about 14 um2 a flop.
 Floorplan
 ---------
 
-The core is derived from the synthesized area after scan replacement, at 52%
+The core was derived from the synthesized area after scan replacement, at 52%
 starting utilization (standard cells and SRAMs over the core area), wider than
-tall near 1.6:1. Each SRAM is 784.48 by 191.34 um and brings all its signal
+tall near 1.6:1. The outline is frozen at release 1.2's: die 2,145.12 by
+1,353.24 um, core 2,125.92 by 1,330.56 um with a margin of 9.6 um at the sides
+and 11.34 um at top and bottom. The memory test's cells fill this core and move
+no macro or pin; sizing the core afresh from their area would grow the die
+past its goal of 2,902,900 um2. Each SRAM is 784.48 by 191.34 um and brings all its signal
 pins out on its lower edge, so the strips are placed in facing pairs.
 
 ::
@@ -397,7 +417,8 @@ Clocking
 The ``clk_core`` tree starts at the north pin and runs down the gap between
 the SRAM columns. Leaf clusters have at most eight sinks, because of the
 library's fanout limit of 8. SRAM clock pins are taken from the tree about
-0.6 ns ahead of the registers, which covers most of the SRAMs' input hold
+0.6 ns ahead of the registers (both of each SRAM, ``A_CLK`` and ``A_BIST_CLK``,
+on one net, see Memory test), which covers most of the SRAMs' input hold
 (1.05 ns on ``A_DIN`` at the slow corner) and adds margin to the read-data
 capture. The ``pclk`` tree is small and local to the APB logic in the north
 east.
@@ -421,4 +442,53 @@ chains 0 to 6 in ``clk_core`` and chain 7 in ``pclk``, so no chain crosses a
 domain and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. No chain ends on a synchronizer's first stage. In
 ``test_mode`` the reset synchronizers pass the reset pins through, so the
-tester controls every reset directly.
+tester controls every reset directly. ``A_BIST_EN`` is held low in
+``test_mode``, so scan never hands an SRAM to the memory test. Scan does not
+reach the SRAM arrays, which the memory test covers instead.
+
+
+Memory test
+-----------
+
+The memory test is an at-speed March C- in ``clk_core`` through the SRAMs'
+BIST ports. Its march, backgrounds, registers and outcomes are specified in
+the interface document (Pool-HMR interface, section Memory test). One
+controller, ``mem_bist``, steps through the elements and addresses and
+broadcasts one operation a cycle. Beside each SRAM a compare unit,
+``mem_bist_cmp``, registers the operation once more before the SRAM's BIST
+pins, so every broadcast net stays short and within the 24-sink rule, and
+compares the read word with the expected one. The two line SRAMs share one
+compare unit. ``A_BIST_DIN`` comes from two pattern registers (even and odd
+bits) in each unit, so hold repair acts on a few nets ahead of their fanout
+rather than on 384 pins. ``A_BIST_BM`` is tied high.
+
+The SRAM read data pins carry up to 61 fF of their 64 fF limit, and the read
+path binds timing, so no loaded ``A_DOUT`` net gets a new sink. A head SRAM's
+word is captured every cycle in its sort buffer, bits 53:10 only. The compare
+takes those bits from that register and has capture flops of its own on bits
+9:0 and 63:54, whose pins drive nothing in the function. The line SRAMs' words
+reach the output's capture register through the line read select. During a
+test the controller sets that select from a register and opens the capture
+register's clock gate for its reads, and the compare takes the word from the
+capture register. The four head SRAMs and line SRAM 0 run together, then line
+SRAM 1 alone, because the two line SRAMs share that register.
+``line_tready`` reaches nothing new.
+
+The macro selects its clock with ``A_BIST_EN``, and its Liberty times
+``A_DOUT`` from ``A_CLK`` alone and the BIST inputs against ``A_BIST_CLK``.
+Both clock pins therefore hang on the SRAM's own early clock net, so the
+selection switches nothing, the ``A_CLK`` to ``A_DOUT`` arc times test reads,
+and the BIST inputs keep the same 0.6 ns lead against their hold as the
+functional inputs. ``A_BIST_EN`` has no timing arc, so it changes only at an
+edge with ``A_MEN`` and ``A_BIST_MEN`` low in the cycles before and after it,
+which an assertion in the RTL holds in every bench run. The controller and
+the compare units run behind one clock gate that opens only while a test is
+requested or running. Every test path is timed in mode ``func`` at 120 MHz,
+and the constraints need no new exception.
+
+A start first holds every ``head<h>_tready`` low for two cycles and then
+judges the core idle, so no beat is accepted on the edge at which the test
+starts. A test starts only from idle, so every half and line SRAM is empty
+when it ends. Nothing is reset then, the line-half order carries on and the
+configuration is kept. A reset of either domain ends a test with
+``A_BIST_EN`` low.
