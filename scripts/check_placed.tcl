@@ -49,23 +49,32 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# utilization at the start, from the floorplan before placement
+# Utilization at the start, from the floorplan before placement, measured as the outline was sized:
+# the mapped cells after scan replacement and the SRAMs over the core. The tie cells that the flow adds,
+# one for each tied pin, are shown apart.
 check "utilization near 52%" {
   set floorplan [odb::dbDatabase_create]
   odb::read_db $floorplan $::env(RESULTS_DIR)/2_floorplan.odb
   set start_block [[$floorplan getChip] getBlock]
   set area 0
+  set tie_area 0
   foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW BLOCK}} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match sg13g2_tie* [$master getName]]} {
+      set tie_area [expr {$tie_area + $cell_area}]
+    } elseif {[$master getType] in {CORE BLOCK}} {
+      set area [expr {$area + $cell_area}]
     }
   }
   set start_core [$start_block getCoreArea]
-  set utilization [expr {100 * $area / (double([$start_core dx]) * [$start_core dy])}]
+  set core_area [expr {double([$start_core dx]) * [$start_core dy]}]
+  set utilization [expr {100 * $area / $core_area}]
+  set with_ties [expr {100 * ($area + $tie_area) / $core_area}]
   odb::dbDatabase_destroy $floorplan
-  must {abs($utilization - 52) <= 2} [format "%.1f%% at the floorplan" $utilization]
-  format "%.1f%% at the floorplan" $utilization
+  set text [format "%.1f%% at the floorplan, %.1f%% with the tie cells" $utilization $with_ties]
+  must {abs($utilization - 52) <= 2} $text
+  set text
 }
 
 check "aspect near 1.6" {
