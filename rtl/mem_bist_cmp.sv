@@ -46,6 +46,8 @@ module mem_bist_cmp #(
 );
 
   // pin registers
+  // Every unit registers the same broadcast, and synthesis would merge the copies into one register
+  // driving all six SRAMs across the die, so these and the compare's input registers are kept.
   for (genvar k = 0; k < SRAMS; k++) begin : g_pins
     logic       men;
     logic       wen;
@@ -54,6 +56,7 @@ module mem_bist_cmp #(
     logic       even;
     logic       odd;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         men <= 1'b0;
@@ -104,6 +107,7 @@ module mem_bist_cmp #(
   logic             mismatch;
   logic [SRAMS-1:0] fail_now;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= '0;
