@@ -19,7 +19,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = flow/pool_hmr.sdc
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/sram_roles.tcl \
   flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/global_place.tcl flow/bist_place.tcl flow/fanout.tcl flow/scan_chains.tcl
+PLACE_SCRIPTS = flow/global_place.tcl flow/bist_place.tcl flow/bist_release.tcl flow/fanout.tcl flow/scan_chains.tcl flow/sram_roles.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/sram_roles.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/post_global_route.tcl flow/rebuffer_strings.tcl
 ECO_SCRIPTS = flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/spef_merge.py

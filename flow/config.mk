@@ -51,6 +51,7 @@ export PLACE_DENSITY = 0.55
 # (0.595 ns, 64 fF at the slow corner) and the placement estimate misses detours around the strips.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bist_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # clock tree

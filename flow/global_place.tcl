@@ -1,7 +1,7 @@
-# After global placement: memory-test registers to their SRAM pins, clone high-fanout registers, then
-# stitch the scan chains
+# After global placement: release the memory-test anchors, clone high-fanout registers, then stitch the
+# scan chains
 set flow_dir [file dirname [info script]]
-source $flow_dir/bist_place.tcl
+source $flow_dir/bist_release.tcl
 source $flow_dir/fanout.tcl
 source $flow_dir/scan_chains.tcl
 
