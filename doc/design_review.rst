@@ -284,3 +284,10 @@ are rows 13 to 18 of that review.
        other crossings.
      - sign-off crossings check; ``bist``: an update and a snapshot during a
        test
+
+Rows 23, 24, 26 and 27 are covered by the tests named, which pass on the RTL
+of release 1.3. Rows 22 and 25 are covered only up to placement so far: the
+placed-design check confirms both SRAM clock pins on one net (after the clock
+tree as well) and the frozen outline, but release 1.3 has no routed layout
+yet, so the routed check, sign-off's slack on the BIST pins and its goals
+check have not run on it (run record bist-4).

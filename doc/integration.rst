@@ -191,6 +191,17 @@ What the block does not carry
   chip's DRC must check density with the macro in place.
 
 
+- Memory test access. In release 1.2 the BIST ports of the six SRAMs are
+  tied off inside the block, and scan stops at the SRAM pins, so neither scan
+  nor a memory test reaches the arrays from the chip. The arrays can be
+  exercised only through the function: profiles with chosen X and Z values
+  fill the sort buffers and come back, interpolated, on the line stream, and
+  with gain 1.0 and offset 0 a line of known heights writes and reads every
+  word of both line SRAMs. This is no march test. The RTL of release 1.3
+  adds an at-speed memory test (section Memory test below), but release 1.3
+  has no signed-off layout yet.
+
+
 Test
 ----
 
@@ -204,6 +215,10 @@ pins straight to every flop.
 
 Memory test
 -----------
+
+This section describes the RTL of release 1.3, which is not yet delivered
+as a signed-off macro: its layout is open (README, Open). Release 1.2 has no
+memory test.
 
 The block tests its six SRAMs itself with an at-speed March C- through the
 SRAMs' BIST ports, in ``clk_core`` at 120 MHz, started and read over APB. The

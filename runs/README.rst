@@ -188,3 +188,39 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 789,881, die 2,902,862
+   * - ``bist-1.rst``
+     - 9db6a83 (memory test, working tree)
+     - global routing; stopped on overflow (merged pin registers)
+     - +0.034 (clock tree, placed)
+     - 0
+     - +0.050 (clock tree, placed)
+     - 424
+     - not run
+     - core 2,828,664, 53.0% at the floorplan
+   * - ``bist-2.rst``
+     - 443547a
+     - global routing; stopped on overflow
+     - +0.058 (clock tree, placed)
+     - 0
+     - +0.045 (clock tree, placed)
+     - 48
+     - not run
+     - 53.2% at the floorplan
+   * - ``bist-3.rst``
+     - b157009, f065a69
+     - global routing with anchors before placement; 98, then after the reserve changes 0 overflows
+     - +0.072 (clock tree, placed)
+     - 0
+     - +0.039 (clock tree, placed)
+     - 98 / 4 / 1 / 0
+     - not run
+     - 53.2% at the floorplan
+   * - ``bist-4.rst``
+     - f065a69
+     - repair after global routing; stopped, clock roots detour round the SRAM strips
+     - -1.048 before repair (global routes)
+     - -277.8 before repair
+     - -2.046 (fast, global routes)
+     - 0
+     - not run
+     - 53.2% at the floorplan
