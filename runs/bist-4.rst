@@ -40,20 +40,23 @@ this run, reserves 0.2 / 0, clocks on Metal4-5    2,656 um  0
 this run, 20% of nets routed as critical          2,829 um  0
 this run, clock nets without their wide rule      2,987 um  0
 this run, clock nets alone (signal nets special)  993 um    -
+this run, Metal2 reserve 0.55 (was 0.65)          2,541 um  0
+this run, Metal4 reserve 0.05 (was 0.15)          2,671 um  0
 controller left to global placement (not in the   2,505 um  0
 gap), reserves 0.2 / 0
 ================================================= ========= ========
 
 So the new reserves do not cause the detour, nor the controller's place in
 the gap, nor the clocks' wide rule. Routed alone, the clock root takes the
-gap (993 um): the signal nets take the gap's vertical tracks first, and the
-clocks lose the negotiation. The number of nets that cross the gap
+gap (993 um), so the signal nets push it out. More vertical capacity
+(smaller reserves on Metal2 or Metal4) did not bring it back, so the cause is
+not plain shortage of tracks in the gap either. The number of nets that cross the gap
 vertically is the same as in release 1.2 (127 against 133 at the height of
 head SRAM 2), but the strip above head SRAM 3 carries 85 nets against 45,
 most of them buffered nets to the shadow configuration registers. Which
-signal nets fill the gap where release 1.2 left room was not found. Two
-fixes follow from the measurements and were not tried: route the clock nets
-before the signal nets and keep their routes, or take vertical signal
-demand out of the gap between head SRAM 2 and line SRAM 1. Until one of them
+signal nets push the clock root out, where release 1.2's did not, was not
+found. Two fixes follow from the measurements and were not tried: route the
+clock nets before the signal nets and keep their routes, or find the
+signal nets that the router prefers in the gap and move their logic. Until one of them
 works, the layout of release 1.3 cannot be closed, and sign-off of the layout
 did not run.

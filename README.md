@@ -170,9 +170,9 @@ Open:
   reroute, and even then the clock root `clk_core` runs 2,793 um round head
   SRAM 3 and the west band instead of 1,108 um down the gap, with other clock
   nets likewise; hold before repair is -2.046 ns. Routed alone, the clock
-  root takes the gap (993 um), so the signal nets win the gap's tracks; which
-  of them fill it where release 1.2 left room was not found, and routing the
-  clocks first was not tried (`runs/bist-4.rst`). Power and IR while a test
+  root takes the gap (993 um), and more vertical capacity did not bring it
+  back; the cause was not found, and routing the clocks first was not tried
+  (`runs/bist-4.rst`). Power and IR while a test
   runs are not measured.
 - Release 1.2, the signed-off macro, has no memory test: its SRAMs' BIST
   ports are tied off, and the arrays can be exercised only through the
