@@ -80,7 +80,7 @@ RTL has not changed since), each from the run named.
 | four-state reset check | pass | pass |
 | outline | release 1.2's die and core | kept; starting utilization 53.2% (54.3% with the flow's tie cells) |
 | layout, sign-off, power and IR while a test runs | SIGNOFF PASS | **open**: no routed layout (`runs/bist-4.rst`) |
-| bench time, all twelve runs (sign-off's `rtl_simulation_s`) | 40 s together | 53.7 s in the last `make ci-function`, measured while the flow ran on 8 threads (release 1.2's bench: 32.3 s); not measured on a quiet machine |
+| bench time, all twelve runs | 40 s together | **over**: 52.8 s one after another on a quiet machine (see Open) |
 
 The test takes 20,486 `clk_core` cycles from the accepted start to the
 acknowledge, 170.7 us at 120 MHz. Layout runs so far: `runs/bist-1.rst` to
@@ -177,10 +177,15 @@ Open:
 - Release 1.2, the signed-off macro, has no memory test: its SRAMs' BIST
   ports are tied off, and the arrays can be exercised only through the
   function (`doc/integration.rst`). Release 1.3's RTL adds the test.
-- The bench of twelve runs took 53.7 s in sign-off's measure while the flow
-  ran beside it, over the 40 s that sign-off asks for all runs together;
-  on a quiet machine it has not been measured (release 1.2's eleven runs:
-  32.3 s).
+- The bench is over the 40 s that sign-off asks for all runs together. On
+  a quiet machine the twelve runs took 52.8 s one after another, and the
+  eleven runs of release 1.2 took 42.7 s against 32.3 s for release 1.2's
+  own build, so the new RTL makes every run about 30% slower. Timed
+  alternately on four runs: release 1.2 17.6 s, this RTL 26.4 s, this RTL
+  with `A_BIST_EN` tied low in the SRAM wrapper 22.4 s. About half of the
+  loss comes from the kit model's port and clock multiplexer, which is
+  constant while `A_BIST_EN` is tied and live now; the rest was not traced.
+  Sign-off only notes it (gatesim and mutants run longer); it was not fixed.
 - The starting-utilization check now measures as the outline was sized
   (mapped cells and SRAMs, 53.2%); with the flow's 4,180 tie cells, one per
   tied pin, it is 54.3%, which the old measure would have failed by 0.3%.
