@@ -566,7 +566,11 @@ module pool_hmr_tb;
     ticket = apb_posted;
     apb_posted++;
     apb_requests.push_back(request);
-    wait (apb_served > ticket);
+    // Wait on changes of apb_served, not on the ticket compare. Verilator inlines this task at every
+    // call site, and a wait on an expression there gives each site a trigger of its own, all of them
+    // evaluated on every pass of the scheduler.
+    while (apb_served <= ticket)
+      @(apb_served);
     data = apb_results[ticket];
     apb_results.delete(ticket);
   endtask
