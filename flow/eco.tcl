@@ -189,7 +189,10 @@ if {$drv > 0} {
 }
 
 # repair_design judges wires by their Steiner length, so a net that detours around an SRAM can stay
-# over the slew or capacitance limit. A buffer at its driver's pin takes the wire instead.
+# over the slew or capacitance limit. A buffer at its driver's pin takes the wire instead. Where the
+# miss is the slew at an SRAM input, the buffer goes beside that pin: in channel B one such net
+# detoured 1,764 um round head SRAM 3 (1.27 kohm, 0.33 pF), and with a buffer at its driver the pin
+# still saw 1.04 ns against 0.595 ns (runs/bist-5.rst), which no driver size mends.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
@@ -207,14 +210,20 @@ foreach line [split $violators "\n"] {
   if {$driver eq "" || [dict exists $buffered [get_full_name $net]]} {
     continue
   }
-  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set site $driver
+  set load [sta::sta_to_db_pin $pin]
+  if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]
+      && [llength [get_pins -of_objects $net -filter "direction==input"]] == 1} {
+    set site $pin
+  }
+  set box [[sta::sta_to_db_pin $site] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
     -buffer_name eco_wire_buffer -net_name eco_wire
   dict set buffered [get_full_name $net] 1
 }
-puts "ECO: [dict size $buffered] long wires buffered at their drivers"
+puts "ECO: [dict size $buffered] long wires buffered at their drivers or SRAM pins"
 
 # Loads over the fanout limit go to buffers of eight beside them, in order along the net.
 set split 0
