@@ -83,7 +83,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/routing
 	$(ORFS) do-5_1_grt
 
 # Global routing stops on overflow by itself, detailed routing on setup out of reach (detail_route.tcl).
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+$(STAMPS)/detail-routing: $(RESULTS)/5_1_grt.odb FORCE
+	@$(DIGEST) detail-routing $@ $(STAMPS)/routing flow/detail_route.tcl
+
+$(RESULTS)/5_route.odb: $(STAMPS)/detail-routing
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, then the final report and the GDS
