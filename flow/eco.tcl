@@ -284,8 +284,19 @@ foreach name [slow_clock_leaves] {
 }
 puts "ECO: $leaf_buffers clock leaf buffers"
 
+# Interpolation stage budget
+# The specification holds every interpolation stage's worst arrival within 2.08 ns of the others'
+# (stage balance), but repair sees only slack against the clock, so the paths into stage 5 kept four
+# long-wire buffers and arrived at 10.09 ns against 7.37 ns at stage 7 (runs/bist-5.rst). For the
+# repair alone, the D input of every stage register gets a budget of 6.8 ns from its launching
+# clock pin, setup included. It is taken off before any slack is reported or estimated.
+set stage_pins [get_pins -of_objects [get_cells "u_interp.stage*_*"] -filter "lib_pin_name==D"]
+set_max_delay 6.8 -ignore_clock_latency -to $stage_pins
+
 repair_timing_helper -skip_buffer_removal -skip_pin_swap
 repair_timing_helper -skip_buffering -skip_buffer_removal -skip_pin_swap
+
+unset_path_exceptions -setup -to $stage_pins
 
 # Nets that gained or lost a pin or touch a new, resized or moved cell.
 proc changed_nets {} {
