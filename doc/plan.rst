@@ -405,6 +405,15 @@ line SRAMs carries the pipeline tail, the read capture and the output FIFO to
 the east pins. Macros are placed by script from the die size, on the
 manufacturing grid.
 
+The memory test's registers are anchored before global placement and
+released after it. Each compare unit's pin registers and capture flops sit
+along its SRAM's pin edge (channels A and B for the head SRAMs, channel C for
+the line SRAMs), and its result registers drift towards the controller. The
+controller sits in the gap at the centre band: in the release 1.3 layout 90%
+of its 117 cells lie within x 1,268 to 1,329 um and y 605 to 748 um. The
+picture ``runs/bist-6-test.png`` (run record bist-6) shows them highlighted
+on the final layout, the controller green and the compare units yellow.
+
 Signals route on Metal2 to Metal5. The power grid has Metal1 rails, Metal5
 straps across the logic and over the SRAMs, crossing their Metal4 supply pins,
 and TopMetal1 stripes as the block's supply pins. The block has no TopMetal2

@@ -224,3 +224,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - 0
      - not run
      - 53.2% at the floorplan
+   * - ``bist-5.rst``
+     - c73e0fd, 1044df3
+     - sign-off of the first routed layout with the memory test (resistance-aware global routing); SIGNOFF FAIL on electrical, rtl and the stage balance
+     - +0.053 (sign-off)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 (router and KLayout)
+     - std cells 829,522, die 2,902,862
