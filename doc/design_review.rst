@@ -286,8 +286,10 @@ are rows 13 to 18 of that review.
        test
 
 Rows 23, 24, 26 and 27 are covered by the tests named, which pass on the RTL
-of release 1.3. Rows 22 and 25 are covered only up to placement so far: the
-placed-design check confirms both SRAM clock pins on one net (after the clock
-tree as well) and the frozen outline, but release 1.3 has no routed layout
-yet, so the routed check, sign-off's slack on the BIST pins and its goals
-check have not run on it (run record bist-4).
+of release 1.3. Rows 22 and 25 are covered on the routed layout of the
+record run bist-6 (commit 8850949): the layout check, which confirms both
+SRAM clock pins on one net, passes on the final database, sign-off's slack
+check passes at every mode and corner with the BIST pins timed, and its goals
+check passes on the frozen outline (die 2,902,862 um2). Release 1.3 has no
+release build yet, and sign-off's rtl check fails on its final netlist for a
+reason of the tool (README, Open).

@@ -233,3 +233,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 0 (router and KLayout)
      - std cells 829,522, die 2,902,862
+   * - ``bist-6.rst``
+     - 8850949
+     - record run of release 1.3: ECO with buffers at SRAM pins and the stage budget; every sign-off check passes but rtl (tool row)
+     - +0.110 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (router and KLayout)
+     - std cells 830,191, die 2,902,862

@@ -22,14 +22,17 @@ every own check passes. Releases 1.0 (ec884ed) and 1.1 (5106776) are
 superseded.
 
 Release 1.3, an at-speed memory test of the six SRAMs reached through APB,
-is **not signed off**. Its RTL, bench run, fault test, mutant proofs and
-documents are done and pass (section Release 1.3 below), and the flow keeps
-release 1.2's outline. Its layout is open: global routing now ends without
-overflow, but the clock roots detour round the SRAM strips, so timing after
-global routing is far off (-1.048 ns setup, -2.046 ns hold before repair)
-and no routed layout or sign-off of the layout exists for this RTL
-(`runs/bist-4.rst`, `signoff/pending`). The main branch therefore builds
-release 1.3's RTL; release 1.2 builds from its commit.
+is **not signed off** and not released. Its RTL, bench run, fault test,
+mutant proofs and documents are done and pass (section Release 1.3 below).
+Its first complete layout, the record run of commit 8850949
+(`runs/bist-6.rst`), passes every sign-off check but one, sign-off's rtl
+check on the final netlist, which leaves the flow's register clones and
+some merged registers without a partner. That item stands as a tool row in
+`signoff/pending`, with the rtl check on the synthesized netlist and equiv on
+the final netlist standing in, so sign-off's verdict is SIGNOFF FAIL without
+the row and can be no better than SIGNOFF OPEN with it. The release build in
+a fresh clone (`make release`) had not finished when this was written. The
+main branch builds release 1.3's RTL; release 1.2 builds from its commit.
 
 ## Targets and results
 
@@ -66,25 +69,36 @@ release run compares with.
 
 ## Release 1.3: memory test (in progress)
 
-Figures from the RTL at the main branch (commit 443547a and later; the
-RTL has not changed since), each from the run named.
+Figures from the RTL at the main branch (commit 443547a and later; the RTL
+has not changed since) and from the record run of commit 8850949
+(`runs/bist-6.rst`, `make signoff SIGNOFF_FLAGS=--record`, 8 threads), each
+from the run named.
 
 | item | bar | result |
 |---|---|---|
-| function, bench against the reference model (`make ci-function`) | every run passes | 12 of 12 runs pass, including `bist` (refused starts, resets during a test, a passing and a comparator-check test, profiles after) |
+| function, bench against the reference model | every run passes | 12 of 12 runs pass, on RTL and both netlists (record run), including `bist` (refused starts, resets during a test, a passing and a comparator-check test, profiles after) |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches (the idle state's else arm of `mem_bist` unreached) |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (two more proved equivalent), 17 of 20; the three survivors are proved equivalent by `make formal` |
 | planted SRAM faults (`make bist-faults`) | exactly the faulty SRAMs fail, at the predicted first read | pass: stuck bits in head SRAMs 1 and 3 (bit 60, unused by the function), a bridge in line SRAM 0 (fails only on the checkerboard), an address fault in line SRAM 1; no fault planted: all pass |
-| sign-off's rtl check on the synthesized netlist (`make rtl-synthesized`) | pass | pass, 6 of 6 |
-| crossings, with the start handshake and results listed | pass | pass, 17 of 17, run on the synthesized netlist through a copy of `signoff/pool_hmr.toml` pointed at its database (the full sign-off needs the final layout) |
-| four-state reset check | pass | pass |
-| outline | release 1.2's die and core | kept; starting utilization 53.2% (54.3% with the flow's tie cells) |
-| layout, sign-off, power and IR while a test runs | SIGNOFF PASS | **open**: no routed layout (`runs/bist-4.rst`) |
-| bench time, all twelve runs | 40 s together | **over**: 52.8 s one after another on a quiet machine (see Open) |
+| bench time, all twelve runs | 40 s together | 18.4 s (sign-off's figure, record run) |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.110 ns (func, slow), hold +0.050 ns (0.0495, fast); release 1.2: +0.083 and +0.050 ns |
+| slew, capacitance, fanout, port buffers | Liberty | no miss (the first layout, `runs/bist-5.rst`, had 1.036 ns on one SRAM data pin; fixed in the ECO) |
+| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 121.7 ps, 0.418 ns |
+| interpolation stage spread, routed | at most 2.08 ns | 1.636 ns (2.727 ns before the ECO's stage budget, `runs/bist-5.rst`) |
+| power, sustained workload | recorded | 46.17 mW |
+| power while the memory test runs (`signoff/pool_hmr_bist.toml`) | recorded | 62.91 mW (17.58 mW of it in the SRAMs), typical corner, from the first to the last operation of the bench's normal test |
+| static IR drop | within 3% per rail | 0.107% on the sustained workload, 0.108% (VDD) and 0.079% (VSS) while the test runs |
+| outline | release 1.2's die and core | kept: die 2,902,862 um2, the goals check passes |
+| DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
+| gate-level simulation, equivalence | pass | pass |
+| sign-off's rtl check, final netlist | pass | **fail**, tool row: the check pairs neither the flow's register clones nor some merged registers (2,957 registers reported); on the synthesized netlist (`make rtl-synthesized`) it passes 6 of 6 |
+| crossings, with the start handshake and results listed | pass | pass, 15 of 15 on the final layout |
+| own checks (scan shift, latency, stage balance, fanout, layout, four-state, ECO correlation) | pass | all 7 pass (record run): stage spread 1.636 ns, L = 11, fanout 24, ECO estimate within 9 ps of sign-off |
+| sign-off at every corner and mode | SIGNOFF PASS | **SIGNOFF FAIL** on rtl alone (29 checks pass); release build not finished |
 
 The test takes 20,486 `clk_core` cycles from the accepted start to the
-acknowledge, 170.7 us at 120 MHz. Layout runs so far: `runs/bist-1.rst` to
-`runs/bist-4.rst`.
+acknowledge, 170.7 us at 120 MHz. Layout runs: `runs/bist-1.rst` to
+`runs/bist-6.rst`.
 
 ## Status
 
@@ -109,8 +123,13 @@ notes on running the test; the RTL (`rtl/mem_bist.sv`,
 test `make bist-faults`; the mutant proofs of its survivors; flow changes
 for the fixed outline, both SRAM clock pins on one net (checked by the
 placed-design check, with a planted fault), anchors that place the test's
-registers at the SRAM pin edges and in the gap, and global-routing reserves.
-Open for release 1.3: the layout and everything measured on it (see Open).
+registers at the SRAM pin edges and in the gap, global-routing reserves and
+resistance-aware global routing, and two ECO changes (a buffer beside an
+SRAM pin that a detour leaves over its slew limit, and the stage budget);
+the bench's time (18.4 s for twelve runs); a routed layout that passes every
+sign-off check but rtl, with power and IR while the test runs
+(`runs/bist-6.rst`). Open for release 1.3: sign-off's rtl check on the final
+netlist (a tool row) and the release build (see Open).
 
 Findings of the review of the route-5 layout (`doc/design_review.rst`,
 rows 17 to 21):
@@ -165,27 +184,22 @@ Open:
   (`runs/clean-checkout.rst`).
 - The GDS carries no metal fill and sign-off's DRC ran without the kit's
   density rules; the chip's fill and DRC must cover the macro.
-- Release 1.3's layout: global routing ends without overflow only with
-  smaller reserves on Metal3 and Metal5 (0.2 and 0) and 60 rounds of
-  reroute, and even then the clock root `clk_core` runs 2,793 um round head
-  SRAM 3 and the west band instead of 1,108 um down the gap, with other clock
-  nets likewise; hold before repair is -2.046 ns. Routed alone, the clock
-  root takes the gap (993 um), and more vertical capacity did not bring it
-  back; the cause was not found, and routing the clocks first was not tried
-  (`runs/bist-4.rst`). Power and IR while a test
-  runs are not measured.
+- Release 1.3's sign-off: the rtl check fails on the final netlist (tool row
+  above); the release build in a fresh clone had not finished when this was
+  written, so release 1.3 is neither released nor signed off
+  (`runs/bist-6.rst`). Global routing now runs resistance-aware, without which
+  the clock roots detoured round the SRAM strips (`runs/bist-5.rst`).
 - Release 1.2, the signed-off macro, has no memory test: its SRAMs' BIST
   ports are tied off, and the arrays can be exercised only through the
   function (`doc/integration.rst`). Release 1.3's RTL adds the test.
-- The bench is over the 40 s that sign-off asks for all runs together. On
-  a quiet machine the twelve runs took 52.8 s one after another, and the
-  eleven runs of release 1.2 took 42.7 s against 32.3 s for release 1.2's
-  own build, so the new RTL makes every run about 30% slower. Timed
-  alternately on four runs: release 1.2 17.6 s, this RTL 26.4 s, this RTL
-  with `A_BIST_EN` tied low in the SRAM wrapper 22.4 s. About half of the
-  loss comes from the kit model's port and clock multiplexer, which is
-  constant while `A_BIST_EN` is tied and live now; the rest was not traced.
-  Sign-off only notes it (gatesim and mutants run longer); it was not fixed.
+- The bench's random stimulus depends on the simulator's order of events:
+  several processes draw from one `$urandom` stream in the same time step,
+  so a change of scheduling reshuffles a seed's stimulus (seen in
+  `resets_both` when the APB call was rewritten for speed; every check still
+  passed). Every run is still self-checking against the model.
+- The ECO's timing repair works to a flow-only 6.8 ns budget into every
+  interpolation stage register, so that the stage spread holds; sign-off's
+  constraints are unchanged.
 - The starting-utilization check now measures as the outline was sized
   (mapped cells and SRAMs, 53.2%); with the flow's 4,180 tie cells, one per
   tied pin, it is 54.3%, which the old measure would have failed by 0.3%.
