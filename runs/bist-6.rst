@@ -2,7 +2,7 @@ Sixth run with the memory test: the record run of release 1.3
 ==============================================================
 
 Run: ``make signoff SIGNOFF_FLAGS=--record`` on commit 8850949, 8 threads,
-06:21 to 08:26, in a second checkout of the same commit whose build folder was
+06:21 to 08:23, in a second checkout of the same commit whose build folder was
 a copy of ``bist-5.rst``'s: the stages up to detailed routing were reused by
 content digest, and the three ECO rounds, the final report, the GDS,
 sign-off, the memory test's power step and the own checks ran afresh. The
