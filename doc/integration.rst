@@ -216,10 +216,10 @@ pins straight to every flop.
 Memory test
 -----------
 
-This section describes the RTL of release 1.3, which is not yet delivered
-as a signed-off macro: its first complete layout (run record bist-6) passes
-sign-off except the rtl check, and no release build exists yet (README,
-Open). Release 1.2 has no memory test. On that layout the block draws
+This section describes the RTL of release 1.3, which is not delivered as a
+signed-off macro: its release build (run record release-1.3) passes every
+sign-off check but the rtl check of the final netlist, a limitation of the
+check (README, Open). Release 1.2 has no memory test. On that layout the block draws
 62.91 mW while a test runs (typical corner, 17.58 mW of it in the SRAMs),
 against 46.17 mW on the sustained workload, and its static IR drop stays at
 0.108%, so the chip's supply budget should take the test as the block's

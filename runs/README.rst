@@ -242,3 +242,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 0 (router and KLayout)
      - std cells 830,191, die 2,902,862
+   * - ``release-1.3.rst``
+     - 8850949 (fresh clone, empty build folder; taken to 74c3619 before sign-off)
+     - ``make release``: flow, views, view check, sign-off with ``--release``, own checks, mutant proofs; SIGNOFF FAIL on rtl alone (tool row), ``release: FAIL``
+     - +0.110 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 830,191, die 2,902,862

@@ -75,9 +75,8 @@ What was not run or not met
 - The first two ECO rounds against the extraction of their results, figures
   and no gate: round 1 setup -553 ps, round 2 +193 ps at the worst of the 100
   worst endpoints.
-- This is not a release build: ``make release`` in a fresh clone of the same
-  commit was started at 06:21 beside this run, and had not finished when this
-  was written. Its ``runs/signoff.csv`` is the one committed with 8850949,
-  which holds the figures of ``bist-5.rst``'s stopped run, so the clone must
-  take the commit that records this run's figures before its sign-off step.
+- This is not a release build. ``make release`` in a fresh clone of the
+  same commit ran beside it (``release-1.3.rst``); since the commit 8850949
+  carried ``bist-5.rst``'s figures in ``runs/signoff.csv``, that clone took
+  the commit that records this run's figures before its sign-off step.
 - Density and fill, as for every release, are not checked.

@@ -22,17 +22,15 @@ every own check passes. Releases 1.0 (ec884ed) and 1.1 (5106776) are
 superseded.
 
 Release 1.3, an at-speed memory test of the six SRAMs reached through APB,
-is **not signed off** and not released. Its RTL, bench run, fault test,
-mutant proofs and documents are done and pass (section Release 1.3 below).
-Its first complete layout, the record run of commit 8850949
-(`runs/bist-6.rst`), passes every sign-off check but one, sign-off's rtl
-check on the final netlist, which leaves the flow's register clones and
-some merged registers without a partner. That item stands as a tool row in
-`signoff/pending`, with the rtl check on the synthesized netlist and equiv on
-the final netlist standing in, so sign-off's verdict is SIGNOFF FAIL without
-the row and can be no better than SIGNOFF OPEN with it. The release build in
-a fresh clone (`make release`) had not finished when this was written. The
-main branch builds release 1.3's RTL; release 1.2 builds from its commit.
+is **not signed off**. Its release build (`make release` in a fresh clone of
+commit 8850949, `runs/release-1.3.rst`) passes every sign-off check but one,
+every own check, the view check and the mutant proofs, and ends with
+`release: FAIL` on sign-off's rtl check of the final netlist alone. That
+check pairs neither the flow's register clones nor some registers that
+synthesis merged; the item stands as a tool row in `signoff/pending`, with
+the rtl check on the synthesized netlist and equiv on the final netlist
+standing in. The main branch builds release 1.3's RTL; release 1.2 builds
+from its commit and stays the signed-off macro.
 
 ## Targets and results
 
@@ -94,7 +92,8 @@ from the run named.
 | sign-off's rtl check, final netlist | pass | **fail**, tool row: the check pairs neither the flow's register clones nor some merged registers (2,957 registers reported); on the synthesized netlist (`make rtl-synthesized`) it passes 6 of 6 |
 | crossings, with the start handshake and results listed | pass | pass, 15 of 15 on the final layout |
 | own checks (scan shift, latency, stage balance, fanout, layout, four-state, ECO correlation) | pass | all 7 pass (record run): stage spread 1.636 ns, L = 11, fanout 24, ECO estimate within 9 ps of sign-off |
-| sign-off at every corner and mode | SIGNOFF PASS | **SIGNOFF FAIL** on rtl alone (29 checks pass); release build not finished |
+| sign-off at every corner and mode | SIGNOFF PASS | **SIGNOFF FAIL** on rtl alone; the release build passes 30 checks, record 18 of 18 (`runs/release-1.3.rst`) |
+| hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 24 ps (release build) |
 
 The test takes 20,486 `clk_core` cycles from the accepted start to the
 acknowledge, 170.7 us at 120 MHz. Layout runs: `runs/bist-1.rst` to
@@ -128,8 +127,9 @@ resistance-aware global routing, and two ECO changes (a buffer beside an
 SRAM pin that a detour leaves over its slew limit, and the stage budget);
 the bench's time (18.4 s for twelve runs); a routed layout that passes every
 sign-off check but rtl, with power and IR while the test runs
-(`runs/bist-6.rst`). Open for release 1.3: sign-off's rtl check on the final
-netlist (a tool row) and the release build (see Open).
+(`runs/bist-6.rst`), and its release build (`runs/release-1.3.rst`). Open
+for release 1.3: sign-off's rtl check on the final netlist, a tool row that
+alone fails the release (see Open).
 
 Findings of the review of the route-5 layout (`doc/design_review.rst`,
 rows 17 to 21):
@@ -185,9 +185,8 @@ Open:
 - The GDS carries no metal fill and sign-off's DRC ran without the kit's
   density rules; the chip's fill and DRC must cover the macro.
 - Release 1.3's sign-off: the rtl check fails on the final netlist (tool row
-  above); the release build in a fresh clone had not finished when this was
-  written, so release 1.3 is neither released nor signed off
-  (`runs/bist-6.rst`). Global routing now runs resistance-aware, without which
+  above), so the release build ends with `release: FAIL` and release 1.3 is
+  not signed off (`runs/release-1.3.rst`). Global routing now runs resistance-aware, without which
   the clock roots detoured round the SRAM strips (`runs/bist-5.rst`).
 - Release 1.2, the signed-off macro, has no memory test: its SRAMs' BIST
   ports are tied off, and the arrays can be exercised only through the
