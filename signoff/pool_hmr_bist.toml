@@ -34,11 +34,17 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# scan chains are stitched after placement. The hold names the scan multiplexers that the flow put
+# into every flip-flop (scan_replace turns each into an sg13g2_sdfrbpq, whose SCE selects SCD), not the
+# scan_en port: the RTL itself routes scan_en to the test enable of each of its clock gates, and the
+# rtl and equiv checks keep that input free in both designs. Holding the port instead also shut those
+# gates' test path, and the rtl check then left the memory test's merged registers and the flow's
+# register clones without partners (runs/rtl-final.rst).
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { "sg13g2_sdf*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
+reason = "the flow makes every flip-flop a scan flip-flop before floorplanning and stitches the chains after global placement; functional mode holds each scan multiplexer's select SCE at 0, and the RTL ties scan_out low"
 
 # the normal test of the bench's memory-test run, from its first operation to its last
 [power]
