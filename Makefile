@@ -150,8 +150,8 @@ release: $(RESULTS)/6_final.gds
 	if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: pass"; fi; \
 	exit $$status
 
-# Sign-off's rtl check on the synthesized netlist: with equiv it stands in for the same check on the
-# final layout, which leaves most of the flow's register clones unpaired.
+# Sign-off's rtl check on the synthesized netlist, a second run beside the same check on the final
+# layout in sign-off: it compares the netlist before any layout step, with no scan hold.
 rtl-synthesized: $(RESULTS)/1_synth.odb
 	scripts/rtl_synthesized.sh
 

@@ -290,8 +290,7 @@ of release 1.3. Rows 22 and 25 are covered on the routed layout of the
 record run bist-6 (commit 8850949): the layout check, which confirms both
 SRAM clock pins on one net, passes on the final database, sign-off's slack
 check passes at every mode and corner with the BIST pins timed, and its goals
-check passes on the frozen outline (die 2,902,862 um2). Sign-off's rtl
-check fails on its final netlist for a
-reason of the tool (README, Open). The release build of the same commit
-(run record release-1.3) gives the same results and ends with
-``release: FAIL`` on that check alone.
+check passes on the frozen outline (die 2,902,862 um2). Release 1.4 carries
+the same layout; its release build (run record release-1.4) passes every
+sign-off check with the release bars, the rtl check on the final netlist
+included (run record rtl-final).

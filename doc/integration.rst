@@ -7,13 +7,14 @@ hand-off views are. Signals and registers are specified in the interface
 document (Pool-HMR interface), and the function in the Pool-HMR
 specification.
 
-Release 1.2 is commit 82bfee9. Its build gave SIGNOFF PASS with the release
+Release 1.4 is commit 84f14b6. Its build gave SIGNOFF PASS with the release
 bars, met every target of the specification and passed every one of the
 project's own checks. Every figure and view below comes from that build
-(run record release-1.2). Against release 1.1 (commit 5106776) only a third
-ECO round differs: it added one buffer and two hold buffers, and the worst
-hold slack at the fast corner rose from 0.048 ns to 0.050 ns. Outline, pins,
-grid and clock tree are unchanged from release 1.0.
+(run record release-1.4). Against release 1.2 (commit 82bfee9) it adds the
+at-speed memory test of the six SRAMs (section Memory test). Outline, pins
+and supply grid are release 1.2's; the placement, clock tree and routing are
+new. Release 1.3 (commit 8850949) had the same layout but was not signed
+off; release 1.4 differs from it only in sign-off's configuration.
 
 
 Outline and pins
@@ -68,8 +69,9 @@ runs over the block and drops vias onto these stripes. Keep TopMetal2 lines
 that are wider than 5 um and run side by side for over 50 um at least 5 um
 apart, as the kit requires.
 
-The block's static IR drop, fed at the TopMetal1 stripes, is 0.073% per
-rail in the release build, against the specification's 3%. The chip's own drop down to those stripes adds
+The block's static IR drop, fed at the TopMetal1 stripes, is 0.107% on the
+sustained workload in the release build, and 0.108% (VSS) and 0.079% (VDD)
+while a memory test runs, against the specification's 3%. The chip's own drop down to those stripes adds
 to it and must be budgeted separately.
 
 
@@ -89,10 +91,10 @@ function mode (the port driven by ``sg13g2_buf_2``):
 clock    corner min (ns)  mean (ns) max (ns)  reference register, early
                                               and late arrival (ns)
 ======== ====== ========= ========= ========= ===========================
-clk_core slow   2.419     2.775     3.321     2.637, 2.914
-pclk     slow   1.149     1.173     1.194     1.115, 1.232
-clk_core fast   1.036     1.197     1.560     1.137, 1.257
-pclk     fast   0.477     0.489     0.498     0.465, 0.513
+clk_core slow   2.419     2.870     3.289     2.726, 3.013
+pclk     slow   1.008     1.034     1.061     0.982, 1.085
+clk_core fast   1.048     1.254     1.484     1.191, 1.316
+pclk     fast   0.425     0.438     0.456     0.416, 0.460
 ======== ====== ========= ========= ========= ===========================
 
 The SRAM clock pins are hung earlier on the tree than the registers and are
@@ -129,7 +131,7 @@ At the block's clock pin a budget becomes a plain number: an input's maximum
 delay is the budget plus the late arrival at the reference register (the
 register nearest the mean), its minimum delay is the early arrival, and an
 output's maximum delay is the budget less the late arrival. For ``head<h>_*``
-inputs at the slow corner that gives 3.75 + 2.914 = 6.664 ns. The hand-off
+inputs at the slow corner that gives 3.75 + 3.013 = 6.763 ns. The hand-off
 SDC files carry these numbers for each mode and corner.
 
 
@@ -172,7 +174,7 @@ of LEF, Liberty, netlist and GDS labels differ, when the LEF size differs from
 the GDS boundary, on any LEF shape on TopMetal2, or when a timing model's
 worst slack on the head, line or APB ports differs from the flat timing of
 the routed block by more than 50 ps. In the release build the models stay
-within 36 ps of flat timing at both corners (run record release-1.2).
+within 24 ps of flat timing at both corners (run record release-1.4).
 
 The timing models have limits the chip team should know. Their arcs do not
 depend on the input edge, and assume the edge that ``sg13g2_buf_2`` gives.
@@ -191,24 +193,13 @@ What the block does not carry
   chip's DRC must check density with the macro in place.
 
 
-- Memory test access. In release 1.2 the BIST ports of the six SRAMs are
-  tied off inside the block, and scan stops at the SRAM pins, so neither scan
-  nor a memory test reaches the arrays from the chip. The arrays can be
-  exercised only through the function: profiles with chosen X and Z values
-  fill the sort buffers and come back, interpolated, on the line stream, and
-  with gain 1.0 and offset 0 a line of known heights writes and reads every
-  word of both line SRAMs. This is no march test. The RTL of release 1.3
-  adds an at-speed memory test (section Memory test below), but release 1.3
-  has no signed-off layout yet.
-
-
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are static in function (both 0). For scan shift
 both are 1 and both clocks run at 25 MHz. There are eight chains: chains 0 to
-6 in ``clk_core`` with 785 or 786 flops each, and chain 7 in ``pclk`` with
-247, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
+6 in ``clk_core`` with 841 or 842 flops each, and chain 7 in ``pclk`` with
+255, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
 ``scan_en`` is 0. In ``test_mode`` the reset synchronizers pass the reset
 pins straight to every flop.
 
@@ -216,10 +207,7 @@ pins straight to every flop.
 Memory test
 -----------
 
-This section describes the RTL of release 1.3, which is not delivered as a
-signed-off macro: its release build (run record release-1.3) passes every
-sign-off check but the rtl check of the final netlist, a limitation of the
-check (README, Open). Release 1.2 has no memory test. On that layout the block draws
+Release 1.4 carries the memory test. In the release build the block draws
 62.91 mW while a test runs (typical corner, 17.58 mW of it in the SRAMs),
 against 46.17 mW on the sustained workload, and its static IR drop stays at
 0.108%, so the chip's supply budget should take the test as the block's

@@ -251,3 +251,21 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 830,191, die 2,902,862
+   * - ``rtl-final.rst``
+     - 825dc3e, 84f14b6
+     - sign-off's rtl check on release 1.3's databases of every flow stage and on route-2's; fix: functional mode holds the scan multiplexers, not the ``scan_en`` port; record run: SIGNOFF PASS
+     - +0.110 (sign-off, record run)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 830,191, die 2,902,862
+   * - ``release-1.4.rst``
+     - 84f14b6 (fresh clone, empty build folder)
+     - ``make release``: flow, views, view check, sign-off with ``--release``, own checks, mutant proofs; SIGNOFF PASS (31 checks, rtl 6 of 6), ``release: pass``
+     - +0.110 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 830,191, die 2,902,862

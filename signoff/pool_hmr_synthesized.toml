@@ -1,5 +1,5 @@
-# The synthesized netlist against the RTL. Sign-off's rtl check on the final layout leaves most of the
-# flow's register clones unpaired; this run, with equiv (final against synthesized), stands in for it.
+# The synthesized netlist against the RTL (make rtl-synthesized), a second run beside sign-off's rtl
+# check on the final layout. The synthesized netlist has no scan flip-flop, so it needs no hold.
 include = "signoff/pool_hmr.limits.toml"
 design = "design.json"
 patience = 4

@@ -10,93 +10,63 @@ line output. Configuration and counters sit behind APB. The block is one
 flat hard macro on IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Routed Pool-HMR, release 1.2](runs/release-1.2.png)
+![Routed Pool-HMR, release 1.4](runs/release-1.4.png)
 
-Release 1.2 is commit 82bfee9 and is the signed-off release. One
-`make release` in a fresh clone of it, with an empty build folder, ran the
-flow to GDS, the hand-off views and their check, `signoff run --release`,
-the project's own checks, sign-off's rtl check on the synthesized netlist
-and the mutant proof (`runs/release-1.2.rst`). Sign-off gives **SIGNOFF
-PASS** with the release bars, every target of the specification is met, and
-every own check passes. Releases 1.0 (ec884ed) and 1.1 (5106776) are
-superseded.
-
-Release 1.3, an at-speed memory test of the six SRAMs reached through APB,
-is **not signed off**. Its release build (`make release` in a fresh clone of
-commit 8850949, `runs/release-1.3.rst`) passes every sign-off check but one,
-every own check, the view check and the mutant proofs, and ends with
-`release: FAIL` on sign-off's rtl check of the final netlist alone. That
-check pairs neither the flow's register clones nor some registers that
-synthesis merged; the item stands as a tool row in `signoff/pending`, with
-the rtl check on the synthesized netlist and equiv on the final netlist
-standing in. The main branch builds release 1.3's RTL; release 1.2 builds
-from its commit and stays the signed-off macro.
+Release 1.4 is commit 84f14b6 and is the signed-off release. It is the
+design of release 1.3, with the at-speed memory test of the six SRAMs
+reached through APB, and differs from it only in how sign-off holds
+functional mode: the hold names the scan multiplexers that the flow inserts
+(`sg13g2_sdf*/SCE` at 0) instead of the `scan_en` port, which the RTL's own
+clock gates also read (`runs/rtl-final.rst`). Its layout is release 1.3's
+byte for byte. One `make release` in a fresh clone of 84f14b6, with an
+empty build folder, ran the flow to GDS, the hand-off views and their
+check, `signoff run --release`, the project's own checks, sign-off's rtl
+check on the synthesized netlist and the mutant proofs
+(`runs/release-1.4.rst`). Sign-off gives **SIGNOFF PASS** with the release
+bars, every target of the specification is met, and every own check
+passes. Release 1.3 (8850949) is superseded: its build failed sign-off's
+rtl check alone. Release 1.2 (82bfee9), the last without the memory test,
+is superseded and still builds from its commit; releases 1.0 (ec884ed) and
+1.1 (5106776) are superseded.
 
 ## Targets and results
 
-Figures come from the release build of 82bfee9 (`runs/release-1.2.rst`);
-sign-off's figures were recorded in `runs/signoff.csv` by a sign-off run of
-its own on the same layout (flow of a64133b; the commits after it change
-only measurement scripts, options of `flow/spef_merge.py` that the flow
-does not use, the file names in the stage digests, and records), which the
-release run compares with.
+Figures come from the release build of 84f14b6 (`runs/release-1.4.rst`);
+sign-off's figures in `runs/signoff.csv` were written by the record run of
+commit 8850949 (`runs/bist-6.rst`) and written again, unchanged, by the
+record run of 825dc3e (`runs/rtl-final.rst`), which the release run
+compares with. Release 1.2's figures in brackets where they differ.
 
 | target | limit | measured |
 |---|---|---|
-| function, bit-exact against the reference model | every bench run passes | 11 of 11 runs pass, on RTL and both netlists |
+| function, bit-exact against the reference model | every bench run passes | 12 of 12 runs pass, on RTL and both netlists, including `bist` (refused starts, resets during a test, a passing and a comparator-check test, profiles after) |
 | throughput, cycles per profile (1,024 points onto 2,048 columns) | at most 3,200 | 3,079 |
-| mutants | 85% of 30 and 70% of 20 in control logic | 30 of 30 (one more proved equivalent), 19 of 20 (one proved equivalent, also by `make formal`) |
-| coverage | 90% of lines and branches | 100% and 100% |
+| mutants | 85% of 30 and 70% of 20 in control logic | 30 of 30 (two more proved equivalent), 17 of 20; the three survivors are proved equivalent by `make formal` |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (the idle state's else arm of `mem_bist` unreached) |
 | latency, bracket selection to line SRAM write | fixed, at most 15 | 11 at every write pin, routed |
-| standard cells (planned about 31,000) | nearest, depth 8 to 16 | 30,822 without buffers and ties (38,291 in all), depth 8 |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.083 ns (func, slow), hold +0.050 ns (fast) |
+| standard cells (planned about 31,000) | nearest, depth 8 to 16 | 32,414 without buffers and ties (40,499 in all), depth 8 (30,822 without the memory test) |
+| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.110 ns (func, slow), hold +0.050 ns (0.0495, fast) (+0.083, +0.050) |
 | slew, capacitance, fanout, port buffers | Liberty and the library's fanout of 8 | no miss |
-| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 128.4 ps, 0.347 ns |
-| interpolation stage spread, routed | at most 2.08 ns | 1.466 ns |
+| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 121.7 ps, 0.418 ns (128.4 ps, 0.347 ns) |
+| interpolation stage spread, routed | at most 2.08 ns | 1.636 ns (1.466) |
 | fanout after routing | at most 24 sinks a functional flop | 24 |
-| static IR drop | within 3% per rail | 0.073% (fed at the TopMetal1 pins) |
-| power, sustained workload | recorded | 45.07 mW |
-| outline (goal in the locked limits) | die at most 2,902,900 um2, near 1.6:1, 52% starting utilization | die 2,145.12 x 1,353.24 um = 2,902,862 um2; core 2,125.92 x 1,330.56 um, 1.598; 51.9% by the sizing hook |
+| static IR drop | within 3% per rail | 0.107% on the sustained workload, 0.108% (VSS) and 0.079% (VDD) while a memory test runs (fed at the TopMetal1 pins) |
+| power, sustained workload | recorded | 46.17 mW (45.07) |
+| power while the memory test runs (`signoff/pool_hmr_bist.toml`) | recorded | 62.91 mW (17.58 mW of it in the SRAMs), typical corner |
+| planted SRAM faults (`make bist-faults`) | exactly the faulty SRAMs fail, at the predicted first read | pass: stuck bits in head SRAMs 1 and 3, a bridge in line SRAM 0, an address fault in line SRAM 1; no fault planted: all pass |
+| bench time, all twelve runs | 40 s together | 18.8 s (the Verilator walltimes of sign-off's twelve runs, summed, release run) |
+| outline (goal in the locked limits) | die at most 2,902,900 um2, near 1.6:1, 52% starting utilization | die 2,145.12 x 1,353.24 um = 2,902,862 um2; core 2,125.92 x 1,330.56 um, 1.598; frozen since release 1.2; the goals check passes |
 | layers | Metal2 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met, routed and in the GDS |
-| scan | eight chains, seven clk_core and one pclk | 785 or 786 flops each, 247 on pclk; shift simulation passes |
+| scan | eight chains, seven clk_core and one pclk | 841 or 842 flops each, 255 on pclk; shift simulation passes |
 | DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
-| gate-level simulation, equivalence, rtl | pass | pass |
-| hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 36 ps |
-| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | last round within 2 ps, setup and hold, 100 of 100 each |
+| gate-level simulation, equivalence, rtl | pass | pass; the rtl check on the final netlist 6 of 6 items |
+| crossings, with the memory test's handshake and results listed | pass | 15 of 15 on the final layout |
+| hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 24 ps (36) |
+| ECO estimate against sign-off (milestone target) | within 50 ps on the 100 worst endpoints | last round within 9 ps (setup) and 3 ps (hold), 100 of 100 each |
 | sign-off at every corner and mode | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 
-## Release 1.3: memory test (in progress)
-
-Figures from the RTL at the main branch (commit 443547a and later; the RTL
-has not changed since) and from the record run of commit 8850949
-(`runs/bist-6.rst`, `make signoff SIGNOFF_FLAGS=--record`, 8 threads), each
-from the run named.
-
-| item | bar | result |
-|---|---|---|
-| function, bench against the reference model | every run passes | 12 of 12 runs pass, on RTL and both netlists (record run), including `bist` (refused starts, resets during a test, a passing and a comparator-check test, profiles after) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches (the idle state's else arm of `mem_bist` unreached) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (two more proved equivalent), 17 of 20; the three survivors are proved equivalent by `make formal` |
-| planted SRAM faults (`make bist-faults`) | exactly the faulty SRAMs fail, at the predicted first read | pass: stuck bits in head SRAMs 1 and 3 (bit 60, unused by the function), a bridge in line SRAM 0 (fails only on the checkerboard), an address fault in line SRAM 1; no fault planted: all pass |
-| bench time, all twelve runs | 40 s together | 18.4 s (sign-off's figure, record run) |
-| setup and hold, every mode and corner, sign-off | no negative slack | setup +0.110 ns (func, slow), hold +0.050 ns (0.0495, fast); release 1.2: +0.083 and +0.050 ns |
-| slew, capacitance, fanout, port buffers | Liberty | no miss (the first layout, `runs/bist-5.rst`, had 1.036 ns on one SRAM data pin; fixed in the ECO) |
-| clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 121.7 ps, 0.418 ns |
-| interpolation stage spread, routed | at most 2.08 ns | 1.636 ns (2.727 ns before the ECO's stage budget, `runs/bist-5.rst`) |
-| power, sustained workload | recorded | 46.17 mW |
-| power while the memory test runs (`signoff/pool_hmr_bist.toml`) | recorded | 62.91 mW (17.58 mW of it in the SRAMs), typical corner, from the first to the last operation of the bench's normal test |
-| static IR drop | within 3% per rail | 0.107% on the sustained workload, 0.108% (VDD) and 0.079% (VSS) while the test runs |
-| outline | release 1.2's die and core | kept: die 2,902,862 um2, the goals check passes |
-| DRC, LVS, antennas, routing | none | none (DRC without the kit's density rules) |
-| gate-level simulation, equivalence | pass | pass |
-| sign-off's rtl check, final netlist | pass | **fail**, tool row: the check pairs neither the flow's register clones nor some merged registers (2,957 registers reported); on the synthesized netlist (`make rtl-synthesized`) it passes 6 of 6 |
-| crossings, with the start handshake and results listed | pass | pass, 15 of 15 on the final layout |
-| own checks (scan shift, latency, stage balance, fanout, layout, four-state, ECO correlation) | pass | all 7 pass (record run): stage spread 1.636 ns, L = 11, fanout 24, ECO estimate within 9 ps of sign-off |
-| sign-off at every corner and mode | SIGNOFF PASS | **SIGNOFF FAIL** on rtl alone; the release build passes 30 checks, record 18 of 18 (`runs/release-1.3.rst`) |
-| hand-off views | consistent, models within 50 ps of flat timing | view check passes, models within 24 ps (release build) |
-
-The test takes 20,486 `clk_core` cycles from the accepted start to the
-acknowledge, 170.7 us at 120 MHz. Layout runs: `runs/bist-1.rst` to
+The memory test takes 20,486 `clk_core` cycles from the accepted start to
+the acknowledge, 170.7 us at 120 MHz. Layout runs: `runs/bist-1.rst` to
 `runs/bist-6.rst`.
 
 ## Status
@@ -126,10 +96,16 @@ registers at the SRAM pin edges and in the gap, global-routing reserves and
 resistance-aware global routing, and two ECO changes (a buffer beside an
 SRAM pin that a detour leaves over its slew limit, and the stage budget);
 the bench's time (18.4 s for twelve runs); a routed layout that passes every
-sign-off check but rtl, with power and IR while the test runs
-(`runs/bist-6.rst`), and its release build (`runs/release-1.3.rst`). Open
-for release 1.3: sign-off's rtl check on the final netlist, a tool row that
-alone fails the release (see Open).
+sign-off check (`runs/bist-6.rst`), with power and IR while the test runs.
+
+Closed for release 1.4: sign-off's rtl check on the final netlist. The
+project's configuration held the `scan_en` port in functional mode, which
+also fixed the test enable of the RTL's own clock gates; the check then left
+the memory test's merged registers and the flow's register clones without
+partners. It now holds the scan multiplexers that the flow inserts
+(`sg13g2_sdf*/SCE`), and the final netlist passes 6 of 6 items; a damaged
+netlist still fails (`runs/rtl-final.rst`). The record run and the release
+build (`runs/release-1.4.rst`) pass sign-off with no open item.
 
 Findings of the review of the route-5 layout (`doc/design_review.rst`,
 rows 17 to 21):
@@ -171,9 +147,8 @@ Open:
   of its result (43 of the 100 worst setup endpoints within 50 ps; 24 of the
   57 others are recovery checks on the reset tree). The second round starts
   from that extraction, so no limit holds the first round's figure.
-- Margins are thin: setup +0.083 ns at the slow corner (+0.093 ns in release
-  1.0), hold +0.050 ns at the fast one (+0.035 ns in release 1.0), the
-  flow's own hold margin.
+- Margins are thin: setup +0.110 ns at the slow corner (+0.083 ns in release
+  1.2), hold +0.050 ns at the fast one, the flow's own hold margin.
 - Every ECO round finds four clock-buffer inputs at 0.75 to 0.76 ns, over
   the flow constraints' 0.75 ns transition limit at the slow corner, and
   leaves them, since its repairs leave clock pins to the tree; sign-off
@@ -184,13 +159,8 @@ Open:
   (`runs/clean-checkout.rst`).
 - The GDS carries no metal fill and sign-off's DRC ran without the kit's
   density rules; the chip's fill and DRC must cover the macro.
-- Release 1.3's sign-off: the rtl check fails on the final netlist (tool row
-  above), so the release build ends with `release: FAIL` and release 1.3 is
-  not signed off (`runs/release-1.3.rst`). Global routing now runs resistance-aware, without which
-  the clock roots detoured round the SRAM strips (`runs/bist-5.rst`).
-- Release 1.2, the signed-off macro, has no memory test: its SRAMs' BIST
-  ports are tied off, and the arrays can be exercised only through the
-  function (`doc/integration.rst`). Release 1.3's RTL adds the test.
+- Global routing runs resistance-aware, without which the clock roots
+  detoured round the SRAM strips (`runs/bist-5.rst`).
 - The bench's random stimulus depends on the simulator's order of events:
   several processes draw from one `$urandom` stream in the same time step,
   so a change of scheduling reshuffles a seed's stimulus (seen in
@@ -202,8 +172,16 @@ Open:
 - The starting-utilization check now measures as the outline was sized
   (mapped cells and SRAMs, 53.2%); with the flow's 4,180 tie cells, one per
   tied pin, it is 54.3%, which the old measure would have failed by 0.3%.
-- The rtl check on the layout of `runs/route-2.rst` left 190 register
-  clones unpaired (`runs/rtl-clones.rst`); on the layouts since it passes.
+- Why the old hold (the `scan_en` port) made the rtl check leave registers
+  unpaired is inferred from the runs, not from the check's source: among the
+  registers left are the memory test's, behind a clock gate whose
+  functional enable opens only after a synchronized start request
+  (`runs/rtl-final.rst`). The same hold passed
+  on the layouts from route-3 to release 1.2; those netlists were not run
+  again under the new hold. Route-2's netlist, which failed under the old
+  hold (`runs/rtl-clones.rst`), passes under the new one.
+- `make rtl-synthesized` runs the rtl check on the synthesized netlist as
+  well, with no hold, in `make signoff` and `make release`.
 
 ## Using it
 
