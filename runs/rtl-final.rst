@@ -27,6 +27,10 @@ To repeat a run (from the project's root, with the flow's results in
     DAMAGE_DB=build/orfs/results/ihp-sg13g2/pool_hmr/base/6_final.odb DAMAGE=gate \
       DAMAGE_OUT=build/rtl_check/gate.odb openroad -exit -no_splash -no_init scripts/rtl_damage.tcl
 
+The runs below used configuration files written by hand with the content
+that ``scripts/rtl_check_db.sh`` now writes, and databases made by the
+same commands as ``scripts/rtl_variants.tcl`` and ``scripts/rtl_damage.tcl``;
+the script itself was run once, for the last check under Fix.
 ``port`` holds the ``scan_en`` port at 0 (the project's setting up to
 release 1.3), ``mux`` holds every scan flip-flop's select,
 ``sg13g2_sdf*/SCE``, at 0 (the setting since commit 825dc3e), and ``none``
@@ -159,7 +163,10 @@ removed and no ``[[retimed]]`` entry is added. The tool row ``pool_hmr:rtl``
 leaves ``signoff/pending``. The wildcard is chosen over the two cell names so
 that a layout whose repair sizes no scan flip-flop up still has a match; a
 netlist with no scan flip-flop at all (the synthesized one) matches nothing,
-and the check then stops with an error rather than passing.
+and the check then stops with an error rather than passing
+(``scripts/rtl_check_db.sh`` on ``1_synth.odb`` with ``mux``: "ERROR rtl
+... [[inserted]] hold: sg13g2_sdf*/SCE matches no input port, INSTANCE/PIN
+or CELL/PIN of the final netlist").
 
 ``make rtl-synthesized`` (no ``[[inserted]]`` entry) stays in ``make
 signoff`` and ``make release`` as a second run on the netlist before the

@@ -26,8 +26,8 @@ check on the synthesized netlist and the mutant proofs
 bars, every target of the specification is met, and every own check
 passes. Release 1.3 (8850949) is superseded: its build failed sign-off's
 rtl check alone. Release 1.2 (82bfee9), the last without the memory test,
-is superseded and still builds from its commit; releases 1.0 (ec884ed) and
-1.1 (5106776) are superseded.
+and releases 1.0 (ec884ed) and 1.1 (5106776) are superseded; their commits
+are unchanged.
 
 ## Targets and results
 
