@@ -95,8 +95,9 @@ placed-design check, with a planted fault), anchors that place the test's
 registers at the SRAM pin edges and in the gap, global-routing reserves and
 resistance-aware global routing, and two ECO changes (a buffer beside an
 SRAM pin that a detour leaves over its slew limit, and the stage budget);
-the bench's time (18.4 s for twelve runs); a routed layout that passes every
-sign-off check (`runs/bist-6.rst`), with power and IR while the test runs.
+the bench's time (18.4 s for twelve runs); a routed layout with power and IR
+while the test runs (`runs/bist-6.rst`), which passes every sign-off check
+once the rtl check holds the scan multiplexers (release 1.4).
 
 Closed for release 1.4: sign-off's rtl check on the final netlist. The
 project's configuration held the `scan_en` port in functional mode, which
