@@ -435,9 +435,13 @@ module apb_regs #(
       update_pending <= 1'b0;
       cfg_req <= 1'b0;
     end else if (!core_running) begin
+      // A requested copy stays owed through a core reset, including an UPDATE taken during it, and
+      // is requested again once the core runs.
       copy_needed <= 1'b1;
-      update_pending <= 1'b0;
       cfg_req <= 1'b0;
+      if (complete && update_strobe) begin
+        update_pending <= 1'b1;
+      end
     end else if (cfg_done) begin
       copy_needed <= 1'b0;
       update_pending <= 1'b0;
