@@ -96,12 +96,14 @@ that is not in the map, and a write to a read-only register, end with
 bit   field                 meaning
 ===== ===================== ===================================================
 0     ``UPDATE_PENDING``    a copy is requested and not yet acknowledged, or an
-                            automatic copy is owed while the core runs
+                            automatic copy is owed while the core runs and
+                            ``CONFIG_DIRTY`` is clear
 1     ``SNAPSHOT_PENDING``  a snapshot is requested and not yet acknowledged
 2     ``CORE_RESET``        the APB side sees ``rst_core_n`` low
 3     ``CONFIG_DIRTY``      a configuration register was written since the last
                             ``UPDATE``
-4     ``CONFIG_LOADED``     the core holds a loaded configuration
+4     ``CONFIG_LOADED``     the core holds a loaded configuration, low from each
+                            copy until its guard window has passed
 5     ``CORE_IDLE``         the walker is between lines and the pipeline is
                             empty
 6     ``SNAPSHOT_VALID``    a snapshot has completed since either reset
@@ -153,8 +155,8 @@ case                                             outcome
 ================================================ ==============================================
 counter read while ``SNAPSHOT_PENDING``          ends with ``apb_pslverr``
 counter read while ``CORE_RESET``                ends with ``apb_pslverr``
-``rst_core_n`` falls during a counter read       ends with ``apb_pslverr`` (the three wait
-                                                 states cover the synchronizer)
+``rst_core_n`` falls before the first            ends with ``apb_pslverr``; a later fall
+access-phase edge of a counter read              returns the snapshot from before the reset
 ``SNAPSHOT`` while ``SNAPSHOT_PENDING``          no effect, completes without error
 ``SNAPSHOT`` while ``CORE_RESET``                ends with ``apb_pslverr``
 snapshot during counting                         an event in the snapshot cycle is counted
@@ -277,7 +279,8 @@ bit    field          meaning
 ====== ============== ======================================================
 
 Bits 13:1 read 0 while ``BUSY`` is high, and after either reset until a start
-has been answered. A refused start leaves ``CHECK`` at 0. ``BIST_FIRST`` holds the first failing read of the test in bit 31
+has been answered. A refused start leaves ``CHECK``, ``FAIL``, ``BIST_FIRST``
+and ``BIST_SRAM<k>`` at 0. ``BIST_FIRST`` holds the first failing read of the test in bit 31
 (``VALID``, a read failed), bits 26:24 (SRAM), bits 18:16 (element), bit 12
 (background) and bits 8:0 (address). ``BIST_SRAM<k>`` holds SRAM k's first
 failing read in the same fields, with bit 31 (``FAIL``) in place of ``VALID``
@@ -293,7 +296,8 @@ no wait state.
 On a start request the core first holds every ``head<h>_tready`` low and waits
 two cycles, so that no beat is accepted on the edge at which the decision is
 made. It then judges the core idle: no beat in any head register or sort
-window, no point in any sort-buffer half, the walker and the pipeline empty,
+window, no point in any sort-buffer half and no half closed, even by an empty
+profile, the walker and the pipeline empty,
 both line SRAMs free, the output FIFO and its reads empty and ``line_tvalid``
 low. If the core is idle, the test runs and ``head<h>_tready`` stays low to its
 end. If not, the start is refused and ``head<h>_tready`` is released at once,

@@ -132,7 +132,8 @@ that the walker starts next. The source must therefore be started on the same
 profile number as the other heads' next unread profile. The simplest safe
 procedure is to stop every source at a profile boundary, wait for
 ``CORE_IDLE`` with no half closed, update the configuration, and restart every
-source on the same profile.
+source on the same profile. Up to two beats accepted before the disable lands
+are discarded uncounted.
 
 
 Merge network
