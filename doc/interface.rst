@@ -133,8 +133,8 @@ automatic copy pending (after either reset)      ``UPDATE_PENDING`` is high, so 
 ``UPDATE`` while ``UPDATE_PENDING``              no effect, completes without error
 ``UPDATE`` and ``SNAPSHOT`` in one write         both are requested, in either order
 ``UPDATE`` while ``CORE_RESET``                  completes without error and clears the dirty
-                                                 flag; the copy is made once the core leaves
-                                                 reset
+                                                 flag; ``UPDATE_PENDING`` is high until the
+                                                 copy is made, once the core leaves reset
 ``UPDATE`` and ``SNAPSHOT`` while ``CORE_RESET``  the whole write ends with ``apb_pslverr``
 update against a line start                      the line does not start while a copy is
                                                  pending; the copy lands first

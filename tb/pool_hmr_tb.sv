@@ -1839,6 +1839,58 @@ module pool_hmr_tb;
     join
   endtask
 
+  // UPDATE written while rst_core_n is held low is owed until the core runs, and it locks the
+  // configuration registers like any pending copy. Head 1 leads the priority order, so its new
+  // offset shows in almost every column.
+  task automatic case_update_in_core_reset();
+    config_t running;
+    config_t updated;
+    logic [15:0] refused_offset;
+    note("case: UPDATE while rst_core_n is held low");
+    running = base_config();
+    running.priority_order = 8'hE1;
+    running.gain[1] = 18'h14000;
+    running.offset[1] = 16'd40;
+    running.offset[2] = -16'sd60;
+    configure(running);
+    for (int p = 0; p < 2; p++)
+      send_profile_set(4'hF);
+    settle("before the held core reset");
+    status_wait(32'h7F, (1 << STATUS_CONFIG_LOADED) | (1 << STATUS_CORE_IDLE), 20, "idle before the core reset");
+
+    #($urandom_range(997) / 100.0);
+    rst_core_n = 1'b0;
+    status_wait(1 << STATUS_CORE_RESET, 1 << STATUS_CORE_RESET, 20, "core reset seen");
+
+    updated = running;
+    updated.offset[1] = -16'sd250;
+    reg_write(12'(ADDR_OFFSET + 8), {16'h0, updated.offset[1]});
+    status_expect(STATUS_CONFIG_DIRTY, 1, "OFFSET1 written in core reset");
+
+    request_update();
+    candidates.delete();
+    candidates.push_back(updated);
+    status_expect(STATUS_CONFIG_DIRTY, 0, "UPDATE in core reset clears the flag");
+    status_expect(STATUS_UPDATE_PENDING, 1, "UPDATE in core reset is owed");
+    status_expect(STATUS_CORE_RESET, 1, "core still held in reset");
+    status_expect(STATUS_CONFIG_LOADED, 0, "no configuration in a core held in reset");
+
+    refused_offset = 16'd777;
+    reg_write(12'(ADDR_OFFSET + 16), {16'h0, refused_offset}, 1);
+    reg_check(12'(ADDR_OFFSET + 16), {16'h0, running.offset[2]});
+    status_expect(STATUS_CONFIG_DIRTY, 0, "refused write leaves the flag clear");
+
+    #100.0;
+    rst_core_n = 1'b1;
+    status_wait((1 << STATUS_UPDATE_PENDING) | (1 << STATUS_CONFIG_LOADED), 1 << STATUS_CONFIG_LOADED, 3000,
+                "copy once the core leaves reset");
+    for (int p = 0; p < 3; p++)
+      send_profile_set(4'hF);
+    settle("after UPDATE in core reset");
+    if (last_match_config != updated)
+      fail("lines after the core reset do not use the configuration of the UPDATE");
+  endtask
+
   task automatic test_resets_core();
     config_t cfg;
     config_t other;
@@ -1894,6 +1946,7 @@ module pool_hmr_tb;
       end
     end
 
+    case_update_in_core_reset();
   endtask
 
   // APB resets
