@@ -116,6 +116,29 @@ proc slow_clock_leaves {} {
   return [dict keys $leaves]
 }
 
+# Clock-tree buffers over the fanout limit. Where a gated clock's sinks lie closer together than
+# the tree's buffer distance, the tree builder places no buffer on the inner levels of its H-tree,
+# and the root drives every leaf buffer (u_out.output_clock: 16 in the release 1.5 layout).
+proc clock_fanout_violators {} {
+  set violators {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > 8} {
+      lappend violators [list $net $driver $loads]
+    }
+  }
+  return $violators
+}
+
 proc centroid {iterms} {
   set sum_x 0
   set sum_y 0
@@ -138,11 +161,13 @@ proc sta_pins {iterms} {
 }
 
 set fanout_nets [fanout_violators]
+set clock_fanout_nets [clock_fanout_violators]
 set clock_leaves [slow_clock_leaves]
-puts "ECO start: [llength $fanout_nets] nets over fanout 8, [llength $clock_leaves] clock leaves with slow edges"
+puts "ECO start: [llength $fanout_nets] nets over fanout 8, [llength $clock_fanout_nets] clock-tree nets\
+  over fanout 8, [llength $clock_leaves] clock leaves with slow edges"
 
 set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [llength $fanout_nets] + [llength $clock_leaves]}]
+  + [llength $fanout_nets] + [llength $clock_fanout_nets] + [llength $clock_leaves]}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv == 0} {
   puts "ECO: nothing to repair"
   write_endpoints end
@@ -240,6 +265,41 @@ foreach entry [fanout_violators] {
   }
 }
 puts "ECO: $split fanout buffers"
+
+# Each clock-tree net over the limit drives groups of at most eight of its loads through buffers of
+# the driver's own cell, split along the loads' longer extent, so that every group gets one more
+# level and the branch stays balanced within itself.
+set clock_split 0
+foreach entry [clock_fanout_violators] {
+  lassign $entry net driver loads
+  set master [[[$driver getInst] getMaster] getName]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [centroid [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    set pa [lindex [[$a getInst] getLocation] $axis]
+    set pb [lindex [[$b getInst] getLocation] $axis]
+    expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
+  }} $axis] $loads]
+  set groups [expr {([llength $ordered] + 7) / 8}]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell $master -load_pins [sta_pins $group] -location [centroid $group] \
+      -buffer_name eco_clock_split_buffer -net_name eco_clock_split
+    incr clock_split
+  }
+}
+puts "ECO: $clock_split clock-tree split buffers"
+if {[llength [clock_fanout_violators]] > 0} {
+  error "ECO: clock-tree nets still over fanout 8: [llength [clock_fanout_violators]]"
+}
 
 # Registers of a slow clock leaf that lie more than 60 um from its buffer get a buffer of their own,
 # one for each group within 60 um of each other.
