@@ -266,13 +266,17 @@ foreach entry [fanout_violators] {
 }
 puts "ECO: $split fanout buffers"
 
-# Each clock-tree net over the limit drives groups of at most eight of its loads through buffers of
-# the driver's own cell, split along the loads' longer extent, so that every group gets one more
-# level and the branch stays balanced within itself.
+# Each clock-tree net over the limit keeps at most eight of its loads, split along the loads' longer
+# extent, and copies of its driver on the same input net take the other groups. The branch keeps
+# its depth, so its registers' clock arrivals barely move. A buffer level added below the driver
+# instead moved the 64 output registers' clocks later, and the round's hold repair then stopped
+# global routing on congestion (GRT-0232).
+set dbu [$block getDbUnitsPerMicron]
 set clock_split 0
 foreach entry [clock_fanout_violators] {
   lassign $entry net driver loads
-  set master [[[$driver getInst] getMaster] getName]
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
   set xs {}
   set ys {}
   foreach iterm $loads {
@@ -289,14 +293,24 @@ foreach entry [clock_fanout_violators] {
   }} $axis] $loads]
   set groups [expr {([llength $ordered] + 7) / 8}]
   set size [expr {([llength $ordered] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+  for {set first $size} {$first < [llength $ordered]} {incr first $size} {
     set group [lrange $ordered $first [expr {$first + $size - 1}]]
-    insert_buffer -buffer_cell $master -load_pins [sta_pins $group] -location [centroid $group] \
-      -buffer_name eco_clock_split_buffer -net_name eco_clock_split
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_copy_$clock_split]
+    set copy_net [odb::dbNet_create $block eco_clock_copy_net_$clock_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [centroid $group] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
     incr clock_split
   }
 }
-puts "ECO: $clock_split clock-tree split buffers"
+puts "ECO: $clock_split clock-tree driver copies"
 if {[llength [clock_fanout_violators]] > 0} {
   error "ECO: clock-tree nets still over fanout 8: [llength [clock_fanout_violators]]"
 }
