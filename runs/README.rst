@@ -269,3 +269,21 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 830,191, die 2,902,862
+   * - ``release-1.5.rst``
+     - d05a526 (flow), 9b59b4a (record run)
+     - flow on the mended RTL in two fresh clones, byte-identical; record run: SIGNOFF FAIL on electrical (one clock buffer drives 16), stopped during DRC
+     - +0.054 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (router); KLayout not reached
+     - not read
+   * - ``release-1.5.rst``
+     - 5a71c2f
+     - ECO with a buffer level under over-fanout clock drivers: round 1 stops in global routing (GRT-0232)
+     - -0.060 (ECO round 1 estimate, with the stage budget)
+     -
+     - -0.083 before hold repair
+     - GRT-0232
+     - not reached
+     - not read

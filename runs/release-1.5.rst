@@ -1,0 +1,95 @@
+Release 1.5 layout
+==================
+
+Release 1.5 mends the configuration handshake in ``apb_regs``. An
+``UPDATE`` written while the APB side saw the core in reset cleared the
+dirty flag but set no pending copy, because the handshake's core-reset
+branch took priority over the ``UPDATE`` strobe and also cleared a copy
+requested before the reset. A configuration write before the reset's end
+was then accepted, set the dirty flag, and held back the automatic copy,
+so no line started until another ``UPDATE``. The branch now keeps the
+pending copy and sets it on such an ``UPDATE``; only the request level to
+the core drops, and it rises again once the core runs (commit 42204f8).
+The new case in bench run ``resets_core`` (9b59b4a) fails on the old RTL
+with nine errors and passes on the new:
+
+::
+
+  BENCH FAIL at 560123.7 ns: STATUS bit 0 is 0, expected 1 (UPDATE in core reset is owed), STATUS 00000004
+  BENCH FAIL at 560303.7 ns: write of 034: pslverr 0, expected 1
+  BENCH FAIL at 620643.7 ns: STATUS 00000028 never reached 00000010 under mask 00000011 (copy once the core leaves reset)
+
+On the new RTL: bench 12 of 12 runs, coverage and mutants pass
+(``signoff run --only lock,design,bench,coverage,mutants``, survivors 90,
+103 and 106 as before, proved equivalent by ``make formal``); the
+four-state check and ``make bist-faults`` pass.
+
+Every flow stage reruns on the new RTL. Two fresh clones of d05a526 with
+empty build folders (``rec`` and ``rel``) ran ``make gds`` side by side, 8
+threads each, from 18:40 to 21:26; their databases are byte-identical at
+every stage compared (``5_1_grt.odb``, ``5_route.odb`` MD5
+b12a40b6e56a7a90034af4aa92cb69fd, ``6_final.odb`` MD5
+9f864ccc7e5f05f7750aa6cc0bb19a80). Global routing ended with worst slack
++0.12 ns setup and +0.05 ns hold on the flow's constraints, and detailed
+routing with no violation.
+
+First record run
+----------------
+
+.. image:: release-1.5-first.png
+
+The picture is drawn from this run's final database with
+``scripts/layout_image.tcl``.
+
+``make signoff SIGNOFF_FLAGS=--record`` in ``rec`` on 9b59b4a (the same
+flow inputs, with the bench case added):
+
+::
+
+  FAIL  electrical   13 of 19 items passed, 267 s
+          fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_out.output_clock/X 16 (at most 8)
+  PASS  slack        39 of 39 items passed, 269 s
+  PASS  lvs          10 of 10 items passed, 1004 s
+  PASS  rtl          6 of 6 items passed, 1005 s
+  PASS  mutants      2 of 2 items passed, 1115 s
+
+Every check that finished passed but electrical, whose six fanout items
+(function and shift, three corners) name the same pin. Worst slack: setup
++0.054 ns (func, slow), hold +0.050 ns (fast). The run was stopped during
+DRC once the cause was known, so DRC, the memory-test power and IR, the
+own checks and the record were not reached.
+
+Cause: the gated clock ``u_out.output_clock`` has 64 sinks within 65 x
+189 um. The tree builder's H-tree split them over four levels with
+segments of one or two 18 um units, while buffers go in only every 100 um
+("Distance between buffers: 2 units"), so levels 1 to 3 got none and the
+root drives all 16 leaf buffers ("Path depth 2 - 2"). The ECO leaves
+clock nets to the tree, so nothing repaired it. Release 1.4's layout
+passed the same check; its tree for this net was not examined.
+
+Fixes tried
+-----------
+
+============================== ======================================= ==========================
+ECO change (commit)            what it does                            result
+============================== ======================================= ==========================
+buffer level (5a71c2f)         groups of at most eight loads behind    round 1: 197 hold
+                               new buffers of the driver's cell        endpoints (worst -0.083
+                                                                       ns), then GRT-0232
+                                                                       (congestion too high) in
+                                                                       both clones
+driver copies (21a71c4)        copies of the driver on its input net   see below
+                               take the further groups; depth kept
+============================== ======================================= ==========================
+
+The buffer level moved the 64 output registers' clocks one buffer later.
+On the first run's ``5_6_eco.odb`` the copy leaves the root and its copy
+driving eight leaf buffers each, and the clock gate driving the two
+buffers and its dummy load.
+
+What was not run
+----------------
+
+- The run of the flow with driver copies had not finished when this record
+  was written; no sign-off of a release 1.5 layout has passed.
+- No release build of release 1.5 was made.

@@ -12,7 +12,18 @@ our own Tcl hooks.
 
 ![Routed Pool-HMR, release 1.4](runs/release-1.4.png)
 
-Release 1.4 is commit 84f14b6 and is the signed-off release. It is the
+Main carries release 1.5's RTL, which is not yet signed off as a layout.
+It mends the configuration handshake: an `UPDATE` written while the core
+is held in reset now stays pending (`UPDATE_PENDING` high, configuration
+writes refused) until its copy lands after the reset (commit 42204f8,
+bench case in `resets_core`, 9b59b4a). Every flow stage reruns on it. Its
+first record run failed sign-off's electrical check on one clock buffer
+over the fanout limit, which the ECO now repairs; the run of that flow is
+recorded in `runs/release-1.5.rst`. Until release 1.5 is signed off, the
+signed-off macro stays release 1.4, whose RTL loses such an `UPDATE`
+(see Open).
+
+Release 1.4 is commit 84f14b6. It is the
 design of release 1.3, with the at-speed memory test of the six SRAMs
 reached through APB, and differs from it only in how sign-off holds
 functional mode: the hold names the scan multiplexers that the flow inserts
@@ -108,6 +119,18 @@ partners. It now holds the scan multiplexers that the flow inserts
 netlist still fails (`runs/rtl-final.rst`). The record run and the release
 build (`runs/release-1.4.rst`) pass sign-off with no open item.
 
+On main after release 1.4: the handshake mend above, with the bench
+case that fails on the old RTL (nine errors: `UPDATE_PENDING` 0, the later
+write accepted, STATUS stuck at 0x28, no line) and passes on the new; the
+twelve bench runs, coverage and mutants pass on it (30 of 30 and 17 of 20,
+the same three survivors, which `make formal` proves equivalent); the
+four-state check and `make bist-faults` pass. The interface and the
+specification state six cases more exactly (counter read against a late
+core reset, `UPDATE_PENDING` while the dirty flag holds the automatic copy,
+`CONFIG_LOADED` around a copy, results after a refused memory-test start, a
+half closed by an empty profile, beats discarded when a disable lands).
+The ECO copies a clock-tree driver that has more than eight loads.
+
 Findings of the review of the route-5 layout (`doc/design_review.rst`,
 rows 17 to 21):
 
@@ -133,6 +156,13 @@ rows 17 to 21):
 
 Open:
 
+- Release 1.5 has no signed-off layout yet (`signoff/pending`, row
+  `layout_1_5`, and `runs/release-1.5.rst`). Release 1.4, the signed-off
+  macro, carries the old handshake: an `UPDATE` written while
+  `CORE_RESET` reads 1 clears the dirty flag but requests nothing, so a
+  configuration write before the core leaves reset is accepted and no copy
+  follows until another `UPDATE`. Software on release 1.4 should write no
+  configuration register between such an `UPDATE` and the reset's end.
 - The estimate of an ECO round that makes larger changes still misses its
   result: the second round (21 cells, 52 nets) lies up to 63 ps from the
   extraction of its result (`u_merge.rd_req[3]` and its clone, 98 of the
@@ -227,3 +257,16 @@ on demand; a link to a cache folder may stand in its place.
 | `tests/` | the four-state bench, planted faults for the own checks |
 | `formal/` | the sort window's mutant proof (SymbiYosys) |
 | `runs/` | run records, run table and layout pictures |
+
+Scripts outside the build and CI, kept with the run records that used them.
+Each ran on the databases of the commit named and is not part of any
+make target:
+
+| script | run record | ran on the build of |
+|---|---|---|
+| `scripts/eco_measure.tcl`, `scripts/coupling_kept.py` | `runs/eco-correlation.rst` | release 1.0 (ec884ed) and release 1.1 (5106776) |
+| `scripts/wire_shapes.tcl`, `scripts/guide_coverage.py` (with `flow/spef_merge.py --kept-pairs`) | `runs/eco-correlation.rst` | release 1.1 (5106776), at commit 1043157 |
+| `scripts/fold_clones.tcl` | `runs/bist-5.rst`, `runs/rtl-final.rst` | release 1.3 (8850949) |
+| `scripts/bist_image.tcl` | `runs/bist-6.rst` | the bist-6 layout, release 1.3 (8850949) |
+| `scripts/rtl_check_db.sh`, `scripts/rtl_variants.tcl`, `scripts/rtl_damage.tcl` | `runs/rtl-final.rst` | release 1.3 (8850949), at commit 84f14b6 |
+| `scripts/layout_image.tcl` | every release record | the release named, for its picture |
