@@ -311,6 +311,15 @@ foreach entry [clock_fanout_violators] {
   }
 }
 puts "ECO: $clock_split clock-tree driver copies"
+
+# Cells made in the database directly leave the estimator behind the netlist, and the next
+# insert_buffer stops with EST-0104, so the parasitics are set up again as at the round's start.
+if {$clock_split > 0} {
+  estimate_parasitics -$::env(ECO_ESTIMATE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
+  }
+}
 if {[llength [clock_fanout_violators]] > 0} {
   error "ECO: clock-tree nets still over fanout 8: [llength [clock_fanout_violators]]"
 }
