@@ -287,3 +287,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - GRT-0232
      - not reached
      - not read
+   * - ``release-1.5.rst``
+     - 21a71c4
+     - ECO with copies of over-fanout clock drivers: round 1 stops at the next insert_buffer (EST-0104)
+     - -1.741 (ECO round 1 start, with the stage budget)
+     -
+     - -0.028 (round 1 start, fast)
+     - not reached
+     - not reached
+     - not read

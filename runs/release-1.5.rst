@@ -78,18 +78,26 @@ buffer level (5a71c2f)         groups of at most eight loads behind    round 1: 
                                                                        ns), then GRT-0232
                                                                        (congestion too high) in
                                                                        both clones
-driver copies (21a71c4)        copies of the driver on its input net   see below
-                               take the further groups; depth kept
+driver copies (21a71c4)        copies of the driver on its input net   round 1 stops at the next
+                               take the further groups; depth kept     ``insert_buffer`` with
+                                                                       EST-0104 (inconsistent
+                                                                       parasitics state)
+copies, parasitics again       as above, then the round's estimate     see below
+(394397c)                      and extraction are read again
 ============================== ======================================= ==========================
 
 The buffer level moved the 64 output registers' clocks one buffer later.
 On the first run's ``5_6_eco.odb`` the copy leaves the root and its copy
 driving eight leaf buffers each, and the clock gate driving the two
-buffers and its dummy load.
+buffers and its dummy load. The copies are made in the database
+directly, which the estimator does not follow; a standalone session on
+the first run's ``5_5_eco.odb`` showed the EST-0104 stop without the new
+estimate and none with it.
 
 What was not run
 ----------------
 
-- The run of the flow with driver copies had not finished when this record
-  was written; no sign-off of a release 1.5 layout has passed.
+- The run of the flow with 394397c (in ``rec``, from the ECO stage on) had
+  not finished when this record was written; no sign-off of a release 1.5
+  layout has passed.
 - No release build of release 1.5 was made.

@@ -18,8 +18,9 @@ is held in reset now stays pending (`UPDATE_PENDING` high, configuration
 writes refused) until its copy lands after the reset (commit 42204f8,
 bench case in `resets_core`, 9b59b4a). Every flow stage reruns on it. Its
 first record run failed sign-off's electrical check on one clock buffer
-over the fanout limit, which the ECO now repairs; the run of that flow is
-recorded in `runs/release-1.5.rst`. Until release 1.5 is signed off, the
+over the fanout limit. The ECO now copies such a buffer; the run of the
+flow with that change had not finished at this commit
+(`runs/release-1.5.rst`). Until release 1.5 is signed off, the
 signed-off macro stays release 1.4, whose RTL loses such an `UPDATE`
 (see Open).
 
