@@ -16,6 +16,16 @@ and supply grid are release 1.2's; the placement, clock tree and routing are
 new. Release 1.3 (commit 8850949) had the same layout but was not signed
 off; release 1.4 differs from it only in sign-off's configuration.
 
+Release 1.4 has one known fault in its configuration handshake. An
+``UPDATE`` written while ``STATUS`` reads ``CORE_RESET`` clears the dirty
+flag but leaves ``UPDATE_PENDING`` low, so a configuration write before the
+core leaves reset is accepted, sets the dirty flag and holds back the
+automatic copy, and no line starts until software writes ``UPDATE`` again.
+Software for release 1.4 should write no configuration register between
+such an ``UPDATE`` and the end of the core reset, or write ``UPDATE`` once
+``CORE_RESET`` reads 0. The RTL on main is mended; its layout (release 1.5)
+is not yet signed off.
+
 
 Outline and pins
 ----------------
@@ -33,25 +43,25 @@ TopMetal2                    not used anywhere in the block
 Pins sit on the die edge, grouped by interface. Positions are pin centres
 in um, taken from the final database.
 
-=============================================== ====== ======= ======================
-pins                                            edge   layer   span
-=============================================== ====== ======= ======================
-``head0_*`` (51: tdata, tvalid, tlast, tready)  west   Metal3  y 35.7 to 223.4
-``head1_*``                                     west   Metal3  y 319.2 to 506.9
-``head2_*``                                     west   Metal3  y 848.4 to 1,036.1
-``head3_*``                                     west   Metal3  y 1,131.9 to 1,319.6
-``line_tdata[63:0]``                            east   Metal3  y 511.6 to 829.1
+================================================ ====== ======= ======================
+pins                                             edge   layer   span
+================================================ ====== ======= ======================
+``head0_*`` (51: tdata, tvalid, tlast, tready)   west   Metal3  y 35.7 to 223.4
+``head1_*``                                      west   Metal3  y 319.2 to 506.9
+``head2_*``                                      west   Metal3  y 848.4 to 1,036.1
+``head3_*``                                      west   Metal3  y 1,131.9 to 1,319.6
+``line_tdata[63:0]``                             east   Metal3  y 511.6 to 829.1
 ``line_tvalid``, ``line_tlast``, ``line_tready`` east   Metal3  y 834.1 to 844.2
-``scan_in[7:0]``, ``test_mode``, ``scan_en``    north  Metal2  x 1,106.4 to 1,210.1
-``scan_out[7:0]``                               north  Metal2  x 1,221.6 to 1,302.2
-``rst_core_n``, ``clk_core``                    north  Metal2  x 1,313.8, 1,325.3
-``pclk``, ``presetn``                           north  Metal2  x 1,355.5, 1,364.6
-``apb_psel``, ``apb_penable``, ``apb_pwrite``   north  Metal2  x 1,373.3 to 1,391.5
-``apb_paddr[11:0]``                             north  Metal2  x 1,400.2 to 1,499.0
-``apb_pwdata[31:0]``                            north  Metal2  x 1,508.2 to 1,786.1
-``apb_pready``, ``apb_pslverr``                 north  Metal2  x 1,795.2, 1,803.8
-``apb_prdata[31:0]``                            north  Metal2  x 1,813.0 to 2,090.9
-=============================================== ====== ======= ======================
+``scan_in[7:0]``, ``test_mode``, ``scan_en``     north  Metal2  x 1,106.4 to 1,210.1
+``scan_out[7:0]``                                north  Metal2  x 1,221.6 to 1,302.2
+``rst_core_n``, ``clk_core``                     north  Metal2  x 1,313.8, 1,325.3
+``pclk``, ``presetn``                            north  Metal2  x 1,355.5, 1,364.6
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    north  Metal2  x 1,373.3 to 1,391.5
+``apb_paddr[11:0]``                              north  Metal2  x 1,400.2 to 1,499.0
+``apb_pwdata[31:0]``                             north  Metal2  x 1,508.2 to 1,786.1
+``apb_pready``, ``apb_pslverr``                  north  Metal2  x 1,795.2, 1,803.8
+``apb_prdata[31:0]``                             north  Metal2  x 1,813.0 to 2,090.9
+================================================ ====== ======= ======================
 
 The head bands face the four sort-buffer SRAMs, head 0 lowest, so the
 peak-detect blocks for the heads belong on the west side. The line stream

@@ -296,3 +296,12 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - not reached
      - not reached
      - not read
+   * - ``release-1.5.rst``
+     - 394397c
+     - ECO with driver copies and the extraction read again: round 1 stops in the router's update (GRT-0232), then EST-0104
+     - -1.741 (ECO round 1 start, with the stage budget)
+     -
+     - -0.028 (round 1 start, fast)
+     - GRT-0232
+     - not reached
+     - not read

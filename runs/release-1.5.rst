@@ -82,8 +82,16 @@ driver copies (21a71c4)        copies of the driver on its input net   round 1 s
                                take the further groups; depth kept     ``insert_buffer`` with
                                                                        EST-0104 (inconsistent
                                                                        parasitics state)
-copies, parasitics again       as above, then the round's estimate     see below
-(394397c)                      and extraction are read again
+copies, parasitics again       as above, then the round's estimate     the extraction, read again
+(394397c)                      and extraction are read again           after repair had rewired
+                                                                       nets, no longer matched
+                                                                       them (STA-1651); the
+                                                                       router's update for the
+                                                                       estimate stopped with
+                                                                       GRT-0232, then EST-0104
+copies first (a46ea29)         copies made before any parasitics are   see below
+                               read; the touched clock nets lose
+                               their wires and non-default rule
 ============================== ======================================= ==========================
 
 The buffer level moved the 64 output registers' clocks one buffer later.
@@ -97,7 +105,7 @@ estimate and none with it.
 What was not run
 ----------------
 
-- The run of the flow with 394397c (in ``rec``, from the ECO stage on) had
+- The run of the flow with a46ea29 (in ``rec``, from the ECO stage on) had
   not finished when this record was written; no sign-off of a release 1.5
   layout has passed.
 - No release build of release 1.5 was made.
