@@ -105,6 +105,13 @@ if {[llength [clock_fanout_violators]] > 0} {
   error "ECO: clock-tree nets still over fanout 8: [llength [clock_fanout_violators]]"
 }
 
+# The estimate from global routes needs a route for every net (EST-0005), so the copies' nets are
+# routed globally before the session opens again.
+if {$clock_split > 0} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
+
 # Extracted parasitics on the routed nets, over an estimate for the nets that repair creates or
 # changes. A placement estimate draws those nets straight across the SRAM strips, which no vertical
 # layer crosses (Metal4 is blocked by the SRAMs, Metal5 runs horizontally, TopMetal1 carries the
