@@ -113,8 +113,15 @@ $(RESULTS)/5_6_eco.odb: $(STAMPS)/eco
 	python3 scripts/eco_correlation.py $(REPORTS)/5_5_eco_endpoints_end.rpt $(REPORTS)/5_6_eco_endpoints_start.rpt \
 	  --label "round 2 against its extraction" | tee $(REPORTS)/5_6_eco_correlation.txt || true
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_6_eco.odb
-	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/6_1_fill.odb
+# Clock-tree drivers over the fanout limit get copies on the last round's database (no repair).
+$(STAMPS)/clock-copies: $(RESULTS)/5_6_eco.odb FORCE
+	@$(DIGEST) "clock copies" $@ $(STAMPS)/eco flow/clock_copies.tcl
+
+$(RESULTS)/5_7_clock.odb: $(STAMPS)/clock-copies
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_copies.tcl RUN_LOG_NAME_STEM=5_7_clock
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_7_clock.odb
+	cp $(RESULTS)/5_7_clock.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # Power and static IR drop of the final layout while the memory test runs, the block's highest-current

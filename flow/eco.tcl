@@ -12,106 +12,6 @@ set block [ord::get_db_block]
 # (EST-0104), and the round ends with new fill anyway.
 remove_fillers
 
-global_route -start_incremental
-
-# Clock-tree buffers over the fanout limit. Where a gated clock's sinks lie closer together than
-# the tree's buffer distance, the tree builder places no buffer on the inner levels of its H-tree,
-# and the root drives every leaf buffer (u_out.output_clock: 16 in the release 1.5 layout).
-proc clock_fanout_violators {} {
-  set violators {}
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net isSpecial] || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] > 8} {
-      lappend violators [list $net $driver $loads]
-    }
-  }
-  return $violators
-}
-
-proc centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {$sum_x / [llength $iterms] / double($dbu)}] [expr {$sum_y / [llength $iterms] / double($dbu)}]
-}
-
-# Each clock-tree net over the limit keeps at most eight of its loads, split along the loads' longer
-# extent, and copies of its driver on the same input net take the other groups, so the branch keeps
-# its depth. The copies are made in the database before any parasitics are read, since the
-# estimator does not follow such edits (EST-0104 at the next insert_buffer). The touched nets lose
-# their wires and the tree's non-default rule: rerouting them with it stopped the incremental
-# global routing on congestion (GRT-0232) in earlier runs of this round.
-set dbu [$block getDbUnitsPerMicron]
-set clock_split 0
-foreach entry [clock_fanout_violators] {
-  lassign $entry net driver loads
-  set inst [$driver getInst]
-  set input_net [[$inst findITerm A] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [centroid [list $iterm]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set ordered [lsort -command [list apply {{axis a b} {
-    set pa [lindex [[$a getInst] getLocation] $axis]
-    set pb [lindex [[$b getInst] getLocation] $axis]
-    expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
-  }} $axis] $loads]
-  set groups [expr {([llength $ordered] + 7) / 8}]
-  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
-  for {set first $size} {$first < [llength $ordered]} {incr first $size} {
-    set group [lrange $ordered $first [expr {$first + $size - 1}]]
-    set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_copy_$clock_split]
-    set copy_net [odb::dbNet_create $block eco_clock_copy_net_$clock_split]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm X] connect $copy_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    lassign [centroid $group] x y
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    incr clock_split
-  }
-  foreach touched_net [list $net $input_net] {
-    $touched_net setNonDefaultRule NULL
-    if {[$touched_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$touched_net getWire]
-    }
-  }
-}
-puts "ECO: $clock_split clock-tree driver copies"
-if {[llength [clock_fanout_violators]] > 0} {
-  error "ECO: clock-tree nets still over fanout 8: [llength [clock_fanout_violators]]"
-}
-
-# The estimate from global routes needs a route for every net (EST-0005), so the copies' nets are
-# routed globally before the session opens again.
-if {$clock_split > 0} {
-  global_route -end_incremental
-  global_route -start_incremental
-}
-
 # Extracted parasitics on the routed nets, over an estimate for the nets that repair creates or
 # changes. A placement estimate draws those nets straight across the SRAM strips, which no vertical
 # layer crosses (Metal4 is blocked by the SRAMs, Metal5 runs horizontally, TopMetal1 carries the
@@ -120,6 +20,7 @@ if {$clock_split > 0} {
 # global routes, which the router keeps up to date in the incremental session. Later rounds
 # estimate by placement: their databases' guides no longer reach every pin of some nets, and repair
 # stopped there (RSZ-0074).
+global_route -start_incremental
 estimate_parasitics -$::env(ECO_ESTIMATE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
@@ -215,7 +116,17 @@ proc slow_clock_leaves {} {
   return [dict keys $leaves]
 }
 
-
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {$sum_x / [llength $iterms] / double($dbu)}] [expr {$sum_y / [llength $iterms] / double($dbu)}]
+}
 
 # One lookup a pin: a list of escaped names in one get_pins finds only some of them.
 proc sta_pins {iterms} {
@@ -227,13 +138,11 @@ proc sta_pins {iterms} {
 }
 
 set fanout_nets [fanout_violators]
-set clock_fanout_nets [clock_fanout_violators]
 set clock_leaves [slow_clock_leaves]
-puts "ECO start: [llength $fanout_nets] nets over fanout 8, [llength $clock_fanout_nets] clock-tree nets\
-  over fanout 8, [llength $clock_leaves] clock leaves with slow edges"
+puts "ECO start: [llength $fanout_nets] nets over fanout 8, [llength $clock_leaves] clock leaves with slow edges"
 
 set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [llength $fanout_nets] + [llength $clock_fanout_nets] + [llength $clock_leaves]}]
+  + [llength $fanout_nets] + [llength $clock_leaves]}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $drv == 0} {
   puts "ECO: nothing to repair"
   write_endpoints end
