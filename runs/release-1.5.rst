@@ -89,9 +89,17 @@ copies, parasitics again       as above, then the round's estimate     the extra
                                                                        router's update for the
                                                                        estimate stopped with
                                                                        GRT-0232, then EST-0104
-copies first (a46ea29)         copies made before any parasitics are   see below
-                               read; the touched clock nets lose
-                               their wires and non-default rule
+copies first (a46ea29)         copies made before any parasitics are   EST-0005: the two clock
+                               read; the touched clock nets lose       nets have no global route
+                               their wires and non-default rule        for the estimate
+routed first (be03388)         as above, the session closed and        the clock nets route
+                               opened again to route them              globally, then RSZ-0074 on
+                                                                       another net's guides at
+                                                                       the estimate
+stage of its own (2363c07)     ECO rounds as at 9b59b4a; a stage after see below
+                               them copies the driver, legalises the
+                               copy alone, routes and repairs no
+                               timing (``flow/clock_copies.tcl``)
 ============================== ======================================= ==========================
 
 The buffer level moved the 64 output registers' clocks one buffer later.
@@ -102,10 +110,35 @@ directly, which the estimator does not follow; a standalone session on
 the first run's ``5_5_eco.odb`` showed the EST-0104 stop without the new
 estimate and none with it.
 
+Clock copies stage
+------------------
+
+The stage ran in ``rec`` on 2363c07 from 22:54 to 23:05 (8 threads). The
+ECO rounds were not run again: with ``flow/eco.tcl`` back at its content
+of the first run, the ECO stage's digest is the one that built the first
+run's round databases, and ``5_6_eco.odb`` is byte-identical in both
+clones (MD5 9f864ccc7e5f05f7750aa6cc0bb19a80). Since the failed attempts
+had rewritten the stage's stamp, the round databases' dates were set
+after it by hand, so that make took them as built. A build from an empty
+folder of 2363c07 was not run.
+
+::
+
+  clock copies: 1 driver copies
+  Total cells:                       1
+  Diamond Move Success:              1 (100.00%)
+  [INFO DRT-0199]   Number of violations = 0.
+
+One copy of ``clkbuf_0_u_out.output_clock`` went in; the incremental
+global routing of the three touched nets passed, and detailed routing
+ended with no violation after four passes (6 min 20 s). ``6_final.odb``
+MD5 a6b8b7d122a17ce8dfc9e10d05daab5a.
+
+.. image:: release-1.5.png
+
 What was not run
 ----------------
 
-- The run of the flow with a46ea29 (in ``rec``, from the ECO stage on) had
-  not finished when this record was written; no sign-off of a release 1.5
-  layout has passed.
+- The record run on the layout of 2363c07 had not finished when this
+  record was written.
 - No release build of release 1.5 was made.

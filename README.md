@@ -18,9 +18,9 @@ is held in reset now stays pending (`UPDATE_PENDING` high, configuration
 writes refused) until its copy lands after the reset (commit 42204f8,
 bench case in `resets_core`, 9b59b4a). Every flow stage reruns on it. Its
 first record run failed sign-off's electrical check on one clock buffer
-over the fanout limit. The ECO now copies such a buffer; the run of the
-flow with that change had not finished at this commit
-(`runs/release-1.5.rst`). Until release 1.5 is signed off, the
+over the fanout limit. A stage after the ECO rounds now copies such a
+buffer (2363c07); the record run on that layout had not finished at this
+commit (`runs/release-1.5.rst`). Until release 1.5 is signed off, the
 signed-off macro stays release 1.4, whose RTL loses such an `UPDATE`
 (see Open).
 
@@ -130,7 +130,8 @@ specification state six cases more exactly (counter read against a late
 core reset, `UPDATE_PENDING` while the dirty flag holds the automatic copy,
 `CONFIG_LOADED` around a copy, results after a refused memory-test start, a
 half closed by an empty profile, beats discarded when a disable lands).
-The ECO copies a clock-tree driver that has more than eight loads.
+A stage after the ECO rounds copies a clock-tree driver that has more than
+eight loads (`flow/clock_copies.tcl`).
 
 Findings of the review of the route-5 layout (`doc/design_review.rst`,
 rows 17 to 21):
@@ -158,7 +159,7 @@ rows 17 to 21):
 Open:
 
 - Release 1.5 has no signed-off layout yet (`signoff/pending`, row
-  `layout_1_5`, and `runs/release-1.5.rst`). Release 1.4, the signed-off
+  `release_1_5`, and `runs/release-1.5.rst`). Release 1.4, the signed-off
   macro, carries the old handshake: an `UPDATE` written while
   `CORE_RESET` reads 1 clears the dirty flag but requests nothing, so a
   configuration write before the core leaves reset is accepted and no copy
