@@ -23,8 +23,8 @@ core leaves reset is accepted, sets the dirty flag and holds back the
 automatic copy, and no line starts until software writes ``UPDATE`` again.
 Software for release 1.4 should write no configuration register between
 such an ``UPDATE`` and the end of the core reset, or write ``UPDATE`` once
-``CORE_RESET`` reads 0. The RTL on main is mended; its layout (release 1.5)
-is not yet signed off.
+``CORE_RESET`` reads 0. Release 1.5 mends it; its layout passes sign-off
+in its record run, but its hand-off views have not been written yet.
 
 
 Outline and pins

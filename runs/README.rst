@@ -305,3 +305,21 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - GRT-0232
      - not reached
      - not read
+   * - ``release-1.5.rst``
+     - a46ea29, be03388
+     - ECO with driver copies made first: EST-0005, then with the clock nets routed first RSZ-0074
+     -
+     -
+     -
+     - not reached
+     - not reached
+     - not read
+   * - ``release-1.5.rst``
+     - 2363c07
+     - clock-copy stage on the first run's ECO databases, record run: SIGNOFF PASS (30 checks)
+     - +0.054 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 830,398, die 2,902,862

@@ -136,9 +136,53 @@ MD5 a6b8b7d122a17ce8dfc9e10d05daab5a.
 
 .. image:: release-1.5.png
 
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in ``rec`` on 2363c07, 8 threads,
+23:11 to 00:04 for the sign-off command (no flow stage ran again):
+
+::
+
+  PASS  electrical   19 of 19 items passed, 273 s
+  PASS  slack        39 of 39 items passed, 276 s
+  PASS  lvs          10 of 10 items passed, 1046 s
+  PASS  rtl          6 of 6 items passed, 1074 s
+  PASS  drc          3 of 3 items passed, 2821 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 272 s
+  SIGNOFF PASS pool_hmr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+It wrote ``runs/signoff.csv``.
+
+=============================== ====================== ======================
+figure                          release 1.5 record     release 1.4 release
+=============================== ====================== ======================
+setup slack, func, slow         +0.054 ns (0.05391)    +0.110 ns
+hold slack, fast                +0.050 ns (0.05042)    +0.050 ns
+power, sustained workload       45.77 mW               46.17 mW
+static IR drop                  0.084%                 0.107%
+standard cell area              830,398 um2            830,191 um2
+wire length                     2,811,140 um           2,788,390 um
+cells after synthesis           40,010                 40,499
+=============================== ====================== ======================
+
+Setup fell from +0.110 to +0.054 ns on a new placement and routing; the
+ECO rounds repair to the flow's margin of 0.05 ns, so this is within the
+flow's aim. The rest of ``make signoff`` (memory-test power and IR, own
+checks, rtl on the synthesized netlist) is reported below where it had
+finished when this record was written.
+
 What was not run
 ----------------
 
-- The record run on the layout of 2363c07 had not finished when this
-  record was written.
+- No ``make release`` of release 1.5: the flow from an empty folder in one
+  make, the hand-off views and their check, and sign-off with
+  ``--release`` (the view check's planted fault, nothing pending) did not
+  run. The record run ran the other nine planted faults (9 of 9). A build from an
+  empty folder of 2363c07 should give the same layout, since every stage
+  up to the ECO rounds was byte-identical in two clones and the rounds'
+  inputs are those of that run, but this was not run.
+- The second clone did not run the clock-copy stage, so the final
+  database was built once.
 - No release build of release 1.5 was made.

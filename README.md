@@ -12,17 +12,23 @@ our own Tcl hooks.
 
 ![Routed Pool-HMR, release 1.4](runs/release-1.4.png)
 
-Main carries release 1.5's RTL, which is not yet signed off as a layout.
-It mends the configuration handshake: an `UPDATE` written while the core
-is held in reset now stays pending (`UPDATE_PENDING` high, configuration
-writes refused) until its copy lands after the reset (commit 42204f8,
-bench case in `resets_core`, 9b59b4a). Every flow stage reruns on it. Its
-first record run failed sign-off's electrical check on one clock buffer
-over the fanout limit. A stage after the ECO rounds now copies such a
-buffer (2363c07); the record run on that layout had not finished at this
-commit (`runs/release-1.5.rst`). Until release 1.5 is signed off, the
-signed-off macro stays release 1.4, whose RTL loses such an `UPDATE`
-(see Open).
+Release 1.5 mends the configuration handshake: an `UPDATE` written while
+the core is held in reset now stays pending (`UPDATE_PENDING` high,
+configuration writes refused) until its copy lands after the reset (commit
+42204f8, bench case in `resets_core`, 9b59b4a). Every flow stage ran again
+on it, and a stage after the ECO rounds now copies a clock-tree driver
+with more than eight loads (`flow/clock_copies.tcl`, 2363c07). The record
+run `make signoff SIGNOFF_FLAGS=--record` on the layout of 2363c07 gives
+**SIGNOFF PASS** (30 checks, planted faults 9 of 9 included)
+(`runs/release-1.5.rst`). Setup slack is +0.054 ns and hold slack
++0.050 ns. That layout was built in steps, not by one make from an
+empty folder: the flow ran from empty folders to the ECO rounds, and the
+clock-copy stage ran on the rounds' databases of that run. No `make
+release` build of release 1.5 has been made, so its hand-off views were
+not written or checked, and sign-off did not run with `--release`. That
+build is the open item in `signoff/pending` (`release_1_5`). Until it
+passes, release 1.4 is the last release with checked hand-off views, and
+its RTL loses such an `UPDATE` (see Open).
 
 Release 1.4 is commit 84f14b6. It is the
 design of release 1.3, with the at-speed memory test of the six SRAMs
@@ -43,11 +49,11 @@ are unchanged.
 
 ## Targets and results
 
-Figures come from the release build of 84f14b6 (`runs/release-1.4.rst`);
-sign-off's figures in `runs/signoff.csv` were written by the record run of
-commit 8850949 (`runs/bist-6.rst`) and written again, unchanged, by the
-record run of 825dc3e (`runs/rtl-final.rst`), which the release run
-compares with. Release 1.2's figures in brackets where they differ.
+Figures in this table come from the release build of 84f14b6, release 1.4
+(`runs/release-1.4.rst`), with release 1.2's in brackets where they
+differ. `runs/signoff.csv` now holds the figures of release 1.5's record
+run on 2363c07 (setup +0.054 ns, hold +0.050 ns, 45.77 mW, IR 0.084%,
+standard cells 830,398 um2; `runs/release-1.5.rst`).
 
 | target | limit | measured |
 |---|---|---|
@@ -158,9 +164,10 @@ rows 17 to 21):
 
 Open:
 
-- Release 1.5 has no signed-off layout yet (`signoff/pending`, row
-  `release_1_5`, and `runs/release-1.5.rst`). Release 1.4, the signed-off
-  macro, carries the old handshake: an `UPDATE` written while
+- Release 1.5 has passed sign-off in its record run, but no `make
+  release` build from an empty folder has been made of it
+  (`signoff/pending`, row `release_1_5`). Release 1.4, the last release
+  with checked hand-off views, carries the old handshake: an `UPDATE` written while
   `CORE_RESET` reads 1 clears the dirty flag but requests nothing, so a
   configuration write before the core leaves reset is accepted and no copy
   follows until another `UPDATE`. Software on release 1.4 should write no
