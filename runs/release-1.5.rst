@@ -140,7 +140,8 @@ Record run
 ----------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in ``rec`` on 2363c07, 8 threads,
-23:11 to 00:04 for the sign-off command (no flow stage ran again):
+23:11 to 00:16, the sign-off command itself to 00:04 (no flow stage ran
+again). Every step passed and make exited 0:
 
 ::
 
@@ -169,9 +170,27 @@ cells after synthesis           40,010                 40,499
 
 Setup fell from +0.110 to +0.054 ns on a new placement and routing; the
 ECO rounds repair to the flow's margin of 0.05 ns, so this is within the
-flow's aim. The rest of ``make signoff`` (memory-test power and IR, own
-checks, rtl on the synthesized netlist) is reported below where it had
-finished when this record was written.
+flow's aim. The rest of ``make signoff``:
+
+::
+
+  PASS  power        4 of 4 items passed, 238 s     (memory test workload, signoff/pool_hmr_bist.toml)
+  PASS  ir           2 of 2 items passed, 391 s
+  figures: power_mw=62.236
+  pass  scan shift: 8 chains of 841/842/842/842/842/842/842/255 flops shift the pattern to scan_out, ...
+  pass  latency: L = 11 (at most 15) at 128 A_DIN, 18 A_ADDR, 2 A_WEN, 2 A_MEN pins; ...
+  pass  stage balance: spread 1.917 ns between stage 6 (9.727 ns) and stage 7 (7.810 ns), limit 2.08 ns
+  pass  fanout: 6144 functional flops drive at most 24 sinks (limit 24), ...
+  pass  layout: utilization, aspect, macros, halos, pins, supply grid, scan chains, clock gates and constraints ...
+  pass  four state: control outputs known in reset and for 400 cycles after it
+  pass  eco correlation: setup largest -24 ps, hold largest +4 ps over the 100 worst endpoints (limit 50 ps)
+  own checks: all 7 passed
+  PASS  rtl          6 of 6 items passed, 135 s        (sign-off's rtl check on the synthesized netlist)
+
+The ECO correlation compares the last ECO round's estimate with sign-off's
+timing of the final layout, which the clock-copy stage changed after that
+round; it still lies within 24 ps. The stage spread rose from 1.636 ns
+(release 1.4) to 1.917 ns, within the limit of 2.08 ns.
 
 What was not run
 ----------------

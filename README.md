@@ -19,8 +19,9 @@ configuration writes refused) until its copy lands after the reset (commit
 on it, and a stage after the ECO rounds now copies a clock-tree driver
 with more than eight loads (`flow/clock_copies.tcl`, 2363c07). The record
 run `make signoff SIGNOFF_FLAGS=--record` on the layout of 2363c07 gives
-**SIGNOFF PASS** (30 checks, planted faults 9 of 9 included)
-(`runs/release-1.5.rst`). Setup slack is +0.054 ns and hold slack
+**SIGNOFF PASS** (30 checks, planted faults 9 of 9 included), the
+memory-test power and IR pass (62.24 mW), and all seven own checks pass
+(stage spread 1.917 ns, ECO estimate within 24 ps) (`runs/release-1.5.rst`). Setup slack is +0.054 ns and hold slack
 +0.050 ns. That layout was built in steps, not by one make from an
 empty folder: the flow ran from empty folders to the ECO rounds, and the
 clock-copy stage ran on the rounds' databases of that run. No `make
