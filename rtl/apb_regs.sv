@@ -163,6 +163,7 @@ module apb_regs #(
   logic dirty;
   logic copy_needed;
   logic update_pending;
+  logic update_requested;
   logic snap_pending;
   logic snap_valid;
   logic copy_owed;
@@ -363,7 +364,7 @@ module apb_regs #(
         pslverr <= access_error;
         if (pwrite && !access_error) begin
           cfg_strobe <= cfg_select;
-          update_strobe <= ctrl_hit && pwdata[0] && !update_pending;
+          update_strobe <= ctrl_hit && pwdata[0] && !copy_owed;
           snapshot_strobe <= ctrl_hit && pwdata[1] && !snap_pending;
           bist_strobe <= bist_ctrl_hit && pwdata[0];
         end
@@ -433,21 +434,30 @@ module apb_regs #(
     if (!presetn_n) begin
       copy_needed <= 1'b1;
       update_pending <= 1'b0;
+      update_requested <= 1'b0;
       cfg_req <= 1'b0;
     end else if (!core_running) begin
-      // A requested copy stays owed through a core reset, including an UPDATE taken during it, and
-      // is requested again once the core runs.
+      // Only a copy requested by UPDATE stays owed through a core reset, including an UPDATE taken
+      // during it; it is requested again once the core runs. An automatic copy is dropped and owed
+      // again once the core runs, unless the dirty flag holds it back.
       copy_needed <= 1'b1;
       cfg_req <= 1'b0;
       if (complete && update_strobe) begin
         update_pending <= 1'b1;
+        update_requested <= 1'b1;
+      end else if (!update_requested) begin
+        update_pending <= 1'b0;
       end
     end else if (cfg_done) begin
       copy_needed <= 1'b0;
       update_pending <= 1'b0;
+      update_requested <= 1'b0;
       cfg_req <= 1'b0;
     end else begin
-      if ((complete && update_strobe) || auto_copy) begin
+      if (complete && update_strobe) begin
+        update_pending <= 1'b1;
+        update_requested <= 1'b1;
+      end else if (auto_copy) begin
         update_pending <= 1'b1;
       end
       if (update_pending && !cfg_req && !cfg_ack_seen) begin
