@@ -686,6 +686,13 @@ module pool_hmr_tb;
                      what, status));
   endtask
 
+  task automatic status_check(input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status !== expected)
+      fail($sformatf("STATUS %h, expected %h (%s)", status, expected, what));
+  endtask
+
   // Waits until STATUS & mask == value; served once for every caller
   logic [31:0] status_wait_mask;
   logic [31:0] status_wait_value;
@@ -1053,6 +1060,20 @@ module pool_hmr_tb;
         stimulus::build_profile(stimulus::dense_shape(h, count), beats);
         send(h, beats);
       end
+    lines_expected++;
+  endfunction
+
+  // One profile on every head, a point every 32 columns: only a gap limit of 0x2000 or more joins them
+  function automatic void send_sparse_set();
+    beat_t beats [$];
+    shape_t s;
+    for (int h = 0; h < 4; h++) begin
+      s = stimulus::plain_shape(64, 2048 * h + $urandom_range(255), 8192);
+      s.z_start = int'($urandom_range(4000)) - 2000;
+      s.z_walk = 300;
+      stimulus::build_profile(s, beats);
+      send(h, beats);
+    end
     lines_expected++;
   endfunction
 
@@ -1891,6 +1912,80 @@ module pool_hmr_tb;
       fail("lines after the core reset do not use the configuration of the UPDATE");
   endtask
 
+  // After a core reset that ends with the dirty flag set, no copy is owed and none has landed
+  task automatic expect_copy_held(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & 32'h1F) !== 32'h08)
+      fail($sformatf("STATUS %h, expected only CONFIG_DIRTY of bits 4:0 (%s)", status, what));
+  endtask
+
+  // rst_core_n held, presetn pulsed 100 ns later, and the first access after presetn placed in the
+  // two cycles in which the automatic copy is still owed. Later reads all fall from the third cycle on.
+  task automatic apb_reset_in_held_core_reset(input bit update, input string what);
+    logic [31:0] status;
+    #($urandom_range(997) / 100.0);
+    rst_core_n = 1'b0;
+    #100.0;
+    apb_reset_pulse(80.0);
+    if (update)
+      request_update();
+    else
+      reg_write(ADDR_GAP_LIMIT, 32'h0000_1000, 1);
+
+    for (int i = 0; i < 5; i++) begin
+      read_status(status);
+      if (status !== 32'h04) begin
+        fail($sformatf("STATUS %h in read %0d after presetn with rst_core_n held, expected 04 (%s)", status, i,
+                       what));
+        break;
+      end
+    end
+  endtask
+
+  // An UPDATE in the first two cycles after presetn meets UPDATE_PENDING and is not taken
+  task automatic case_update_as_presetn_ends();
+    note("case: UPDATE as presetn ends, rst_core_n held");
+    apb_reset_in_held_core_reset(1, "UPDATE in the first cycles after presetn");
+    #200.0;
+    status_check(32'h04, "end of the core reset after an UPDATE as presetn ends");
+    rst_core_n = 1'b1;
+    wait_update_landed();
+    reg_check(ADDR_HEAD_ENABLE, 32'h0);
+  endtask
+
+  // Bring-up order: presetn with the core held in reset, configuration written before rst_core_n
+  // ends. GAP_LIMIT 0x3000 joins the sparse profiles, which any smaller limit leaves without data.
+  task automatic case_configure_in_core_reset();
+    config_t written;
+    note("case: configuration written after presetn, rst_core_n held");
+    written = base_config();
+    written.gap_limit = 20'h03000;
+    apb_reset_in_held_core_reset(0, "configuration write in the first cycles after presetn");
+
+    status_wait(1 << STATUS_CORE_RESET, 1 << STATUS_CORE_RESET, 20, "core held in reset");
+    reg_write(ADDR_GAP_LIMIT, {12'h0, written.gap_limit});
+    status_check(32'h0C, "GAP_LIMIT written with rst_core_n held");
+    reg_check(ADDR_GAP_LIMIT, {12'h0, written.gap_limit});
+    reg_write(ADDR_HEAD_ENABLE, {28'h0, written.head_enable});
+
+    rst_core_n = 1'b1;
+    status_wait(1 << STATUS_CORE_RESET, 0, 20, "core reset over");
+    wait_core(200);
+    expect_copy_held("dirty configuration after the held core reset");
+    send_sparse_set();
+    expect_no_line(1500, "dirty configuration after the held core reset");
+
+    request_update();
+    candidates.delete();
+    candidates.push_back(written);
+    wait_update_landed();
+    send_sparse_set();
+    settle("configuration written in the held core reset");
+    if (last_match_config != written)
+      fail("lines do not use the configuration written while rst_core_n was held");
+  endtask
+
   task automatic test_resets_core();
     config_t cfg;
     config_t other;
@@ -1947,6 +2042,8 @@ module pool_hmr_tb;
     end
 
     case_update_in_core_reset();
+    case_update_as_presetn_ends();
+    case_configure_in_core_reset();
   endtask
 
   // APB resets
@@ -2050,6 +2147,44 @@ module pool_hmr_tb;
     reg_check(ADDR_NODATA_COLUMNS, 32'h0);
   endtask
 
+  // presetn while a line is walked, then rst_core_n before that line ends. The copy of the reset
+  // values owed since presetn is dropped, and the dirty flag holds it back after the core reset.
+  task automatic case_core_reset_before_copy();
+    config_t written;
+    note("case: rst_core_n before the copy owed since presetn lands");
+    configure(base_config());
+    for (int p = 0; p < 3; p++)
+      send_profile_set(4'hF);
+    status_wait(1 << STATUS_CORE_IDLE, 0, 400, "line walked");
+    wait_core(200);
+
+    apb_reset_pulse(80.0);
+    status_expect(STATUS_UPDATE_PENDING, 1, "copy of the reset values owed to a line in progress");
+    #($urandom_range(997) / 100.0);
+    rst_core_n = 1'b0;
+    status_wait(1 << STATUS_CORE_RESET, 1 << STATUS_CORE_RESET, 20, "core reset seen");
+    repeat (4) @(negedge pclk);
+    status_check(32'h04, "core reset before the copy owed since presetn");
+
+    written = base_config();
+    written.gap_limit = 20'h02800;
+    reg_write(ADDR_GAP_LIMIT, {12'h0, written.gap_limit});
+    status_check(32'h0C, "GAP_LIMIT written in the core reset after presetn");
+    #80.0;
+    rst_core_n = 1'b1;
+    repeat (10) @(negedge pclk);
+    expect_copy_held("10 pclk cycles after the core reset");
+    wait_core(200);
+    expect_copy_held("200 clk_core cycles after the core reset");
+
+    configure(written);
+    for (int p = 0; p < 2; p++)
+      send_sparse_set();
+    settle("after the core reset before the copy");
+    if (last_match_config != written)
+      fail("lines after the core reset before the copy do not use the configuration then written");
+  endtask
+
   task automatic test_resets_both();
     config_t cfg;
     for (int r = 0; r < 3; r++) begin
@@ -2099,6 +2234,8 @@ module pool_hmr_tb;
         settle("after both resets in the handshake");
       end
     end
+
+    case_core_reset_before_copy();
 
     note("test_mode: the reset pins act directly");
     test_mode = 1'b1;
