@@ -129,7 +129,13 @@ case                                             outcome
 ================================================ ==============================================
 configuration write while ``UPDATE_PENDING``     ends with ``apb_pslverr``, nothing written
 automatic copy pending (after either reset)      ``UPDATE_PENDING`` is high, so configuration
-                                                 writes end with ``apb_pslverr`` until it lands
+                                                 writes end with ``apb_pslverr`` until it lands;
+                                                 a core reset drops it, and it is owed again
+                                                 once the core runs, unless the dirty flag is
+                                                 set
+configuration write while ``CORE_RESET``, no     completes without error and sets the dirty
+``UPDATE`` pending                               flag, which then holds the automatic copy
+                                                 back until ``UPDATE``
 ``UPDATE`` while ``UPDATE_PENDING``              no effect, completes without error
 ``UPDATE`` and ``SNAPSHOT`` in one write         both are requested, in either order
 ``UPDATE`` while ``CORE_RESET``                  completes without error and clears the dirty

@@ -292,8 +292,9 @@ walker, pipeline, line buffer, output, shadow configuration, counters and
 snapshot bank. ``head<h>_tready`` and ``line_tvalid`` are low during it. The
 APB side keeps its registers and a requested update, including an ``UPDATE``
 taken during the reset, abandons a pending snapshot, and raises the copy once
-the core leaves reset. With no update requested, the automatic copy is held
-back while the dirty flag is set. The four head sources and the frame assembly must be reset together with
+the core leaves reset. An automatic copy is not kept: it is owed again once
+the core leaves reset, and held back while the dirty flag is set, so software
+can configure the block while the core is held in reset. The four head sources and the frame assembly must be reset together with
 ``rst_core_n``, and every source must then start at the beginning of the same
 profile. A line that was being sent is not completed.
 
