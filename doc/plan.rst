@@ -34,6 +34,12 @@ select and the capture gate), the head registers (``tready`` hold), the core
 and APB register files and two new units, ``mem_bist`` and ``mem_bist_cmp``.
 With no test started the function is unchanged.
 
+Two later changes touch only the configuration handshake of the APB
+register file, each for a bench case that failed on the frozen RTL: commit
+42204f8 keeps an ``UPDATE`` taken during a core reset, and commit aaeb7be
+drops an automatic copy at a core reset (section Clocks, resets and
+crossings).
+
 
 Data formats
 ------------
