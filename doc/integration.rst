@@ -7,24 +7,10 @@ hand-off views are. Signals and registers are specified in the interface
 document (Pool-HMR interface), and the function in the Pool-HMR
 specification.
 
-Release 1.4 is commit 84f14b6. Its build gave SIGNOFF PASS with the release
-bars, met every target of the specification and passed every one of the
-project's own checks. Every figure and view below comes from that build
-(run record release-1.4). Against release 1.2 (commit 82bfee9) it adds the
-at-speed memory test of the six SRAMs (section Memory test). Outline, pins
-and supply grid are release 1.2's; the placement, clock tree and routing are
-new. Release 1.3 (commit 8850949) had the same layout but was not signed
-off; release 1.4 differs from it only in sign-off's configuration.
-
-Release 1.4 has one known fault in its configuration handshake. An
-``UPDATE`` written while ``STATUS`` reads ``CORE_RESET`` clears the dirty
-flag but leaves ``UPDATE_PENDING`` low, so a configuration write before the
-core leaves reset is accepted, sets the dirty flag and holds back the
-automatic copy, and no line starts until software writes ``UPDATE`` again.
-Software for release 1.4 should write no configuration register between
-such an ``UPDATE`` and the end of the core reset, or write ``UPDATE`` once
-``CORE_RESET`` reads 0. Release 1.5 mends it; its layout passes sign-off
-in its record run, but its hand-off views have not been written yet.
+Release 1.6 is commit fc661e5. Its build gave SIGNOFF PASS with the
+release bars, met every target of the specification and passed every one
+of the project's own checks. Every figure and view below comes from that
+build (run record release-1.6). Releases 1.0 to 1.4 are superseded.
 
 
 Outline and pins
@@ -79,9 +65,10 @@ runs over the block and drops vias onto these stripes. Keep TopMetal2 lines
 that are wider than 5 um and run side by side for over 50 um at least 5 um
 apart, as the kit requires.
 
-The block's static IR drop, fed at the TopMetal1 stripes, is 0.107% on the
-sustained workload in the release build, and 0.108% (VSS) and 0.079% (VDD)
-while a memory test runs, against the specification's 3%. The chip's own drop down to those stripes adds
+The block's static IR drop, fed at the TopMetal1 stripes, is 0.119% (VSS)
+and 0.095% (VDD) on the sustained workload in the release build, and 0.122%
+(VSS) and 0.112% (VDD) while a memory test runs, against the specification's
+3%. The chip's own drop down to those stripes adds
 to it and must be budgeted separately.
 
 
@@ -101,10 +88,10 @@ function mode (the port driven by ``sg13g2_buf_2``):
 clock    corner min (ns)  mean (ns) max (ns)  reference register, early
                                               and late arrival (ns)
 ======== ====== ========= ========= ========= ===========================
-clk_core slow   2.419     2.870     3.289     2.726, 3.013
-pclk     slow   1.008     1.034     1.061     0.982, 1.085
-clk_core fast   1.048     1.254     1.484     1.191, 1.316
-pclk     fast   0.425     0.438     0.456     0.416, 0.460
+clk_core slow   2.615     3.189     3.644     3.029, 3.348
+pclk     slow   0.988     1.018     1.052     0.969, 1.071
+clk_core fast   1.133     1.391     1.636     1.322, 1.461
+pclk     fast   0.418     0.433     0.452     0.411, 0.454
 ======== ====== ========= ========= ========= ===========================
 
 The SRAM clock pins are hung earlier on the tree than the registers and are
@@ -141,7 +128,7 @@ At the block's clock pin a budget becomes a plain number: an input's maximum
 delay is the budget plus the late arrival at the reference register (the
 register nearest the mean), its minimum delay is the early arrival, and an
 output's maximum delay is the budget less the late arrival. For ``head<h>_*``
-inputs at the slow corner that gives 3.75 + 3.013 = 6.763 ns. The hand-off
+inputs at the slow corner that gives 3.75 + 3.348 = 7.098 ns. The hand-off
 SDC files carry these numbers for each mode and corner.
 
 
@@ -184,7 +171,7 @@ of LEF, Liberty, netlist and GDS labels differ, when the LEF size differs from
 the GDS boundary, on any LEF shape on TopMetal2, or when a timing model's
 worst slack on the head, line or APB ports differs from the flat timing of
 the routed block by more than 50 ps. In the release build the models stay
-within 24 ps of flat timing at both corners (run record release-1.4).
+within 29 ps of flat timing at both corners (run record release-1.6).
 
 The timing models have limits the chip team should know. Their arcs do not
 depend on the input edge, and assume the edge that ``sg13g2_buf_2`` gives.
@@ -208,8 +195,8 @@ Test
 
 ``test_mode`` and ``scan_en`` are static in function (both 0). For scan shift
 both are 1 and both clocks run at 25 MHz. There are eight chains: chains 0 to
-6 in ``clk_core`` with 841 or 842 flops each, and chain 7 in ``pclk`` with
-255, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
+6 in ``clk_core`` with 842 or 843 flops each, and chain 7 in ``pclk`` with
+256, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is held at 0 while
 ``scan_en`` is 0. In ``test_mode`` the reset synchronizers pass the reset
 pins straight to every flop.
 
@@ -217,10 +204,9 @@ pins straight to every flop.
 Memory test
 -----------
 
-Release 1.4 carries the memory test. In the release build the block draws
-62.91 mW while a test runs (typical corner, 17.58 mW of it in the SRAMs),
-against 46.17 mW on the sustained workload, and its static IR drop stays at
-0.108%, so the chip's supply budget should take the test as the block's
+In the release build the block draws 62.67 mW while a memory test runs
+(typical corner, 17.58 mW of it in the SRAMs), against 45.81 mW on the
+sustained workload, and its static IR drop stays at 0.122%, so the chip's supply budget should take the test as the block's
 highest-current state.
 
 The block tests its six SRAMs itself with an at-speed March C- through the

@@ -323,3 +323,30 @@ mode ``func``; "placed" figures use estimated wires and ideal clocks.
      - none
      - 0 (router and KLayout)
      - std cells 830,398, die 2,902,862
+   * - ``release-1.6.rst``
+     - aaeb7be, 0b484bc
+     - clean build to GDS, record run: SIGNOFF PASS (29 checks, lock not compared in that clone)
+     - +0.052 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 837,462, die 2,902,862
+   * - ``release-1.6.rst``
+     - f2ff174
+     - clean build, make release: views and view check pass; SIGNOFF FAIL on record alone (release 1.5's figures)
+     - +0.052 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 837,462, die 2,902,862
+   * - ``release-1.6.rst``
+     - fc661e5
+     - make release again on the same build, record of this layout: release pass, SIGNOFF PASS with --release (31 checks)
+     - +0.052 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 (router and KLayout)
+     - std cells 837,462, die 2,902,862
